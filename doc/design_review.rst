@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below
+was worked as a concrete case against the plan and the kit data, and the plan and the limits were corrected as stated.
+A second round of cases (S1 to S6) was taken after the first RTL was written, and each is answered in the design.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight back-to-back 256-byte writes overrun the single-port receive SRAM, because each frees its credit only after
+       its LCRC check and a read-out at one word per two cycles. Every third write stalls.
+     - serious
+     - Posted writes go from the data link layer straight into the downstream posted-write buffer, and prefetch
+       completions into their prefetch SRAM space, committed on a good LCRC. Posted credits are advertised against
+       that buffer (8 headers, 128 data credits).
+     - ``+test=workload``, figure ``payload_cycles`` (goal at most 128)
+   * - R2
+     - A 256-byte read completes in four 64-byte pieces, and a posted write arrives between pieces two and three. With
+       one pointer record per completion, the third piece is delivered before that write reaches the PCI bus.
+     - serious
+     - The write pointer is recorded for each piece, and each piece is delivered only once its own record has drained.
+       The upstream direction records the upstream buffer's write count for each downstream read.
+     - ``+test=ordering``, split completions with an interleaved posted write in both directions
+   * - R3
+     - A downstream read retried by a slow PCI target blocks posted writes and completions queued behind it in the
+       receive SRAM.
+     - moderate
+     - Only non-posted requests wait in the receive SRAM. Posted writes and completions are steered past it, and each
+       non-posted request records the posted-write pointer.
+     - ``+test=ordering``, retrying PCI target with posted writes behind a read
+   * - R4
+     - A memory write for the secondary bus arrives during Secondary Bus Reset and blocks the configuration write that
+       would clear the bit.
+     - serious
+     - While the PCI domain is in reset, every request routed to the secondary bus is completed at once (posted
+       writes discarded with their credits returned, non-posted requests with the master-abort response).
+     - ``+test=resets``, Secondary Bus Reset with a memory write and a type-1 configuration read during it
+   * - R5
+     - Secondary Bus Reset clears only the PCI end of a dual-clock buffer, so the Gray code jumps and the core side
+       resends stale entries.
+     - serious
+     - Each dual-clock buffer is cleared as a unit through a handshake, and each side stays closed until its partner is
+       out of reset (see S1 for the form of the handshake).
+     - ``+test=resets``, each reset alone with pointers in mid-lap
+   * - R6
+     - A core reset just after a lookup toggles leaves DEVSEL# asserted for the whole link retraining, or creates a
+       lookup nobody asked for.
+     - serious
+     - A synchronized core-ready level makes the target retry at once during a core reset, the target retries by itself
+       without a result by PCI clock 6, either reset clears both ends of the handshake, and a stray result is dropped.
+     - ``+test=lookup_reset``, core reset at each PCI clock of a lookup, both toggle parities
+   * - R7
+     - Memory BIST started by software while traffic is buffered overwrites posted writes and replay data.
+     - serious
+     - Memory BIST runs on all nine SRAMs only after ``perst_n``, before the link leaves Detect, and latches its result.
+     - memory BIST status checked in every bench run, on the RTL and on the final netlist
+   * - R8
+     - With the B-port BIST clock on ``pclk``, BIST reads of the B ports have no timing arcs and fail the crossing check.
+     - moderate
+     - Each BIST clock is the clock of its functional port, with a compare stage on ``pci_clk`` beside each two-port
+       SRAM and a synchronized result.
+     - sign-off crossings and slack
+   * - R9
+     - The north edge holds 26 pads, not 24, and no edge holds three two-port SRAMs.
+     - serious
+     - Pad table corrected (north 26, east and west 24, south 13). Every macro has a first position.
+     - floorplan check in CI, layout picture
+   * - R10
+     - A locked load of 10,000 fF on bidirectional pins gives 10.27 pF with the pad's own pin, past the end of the
+       pad's delay tables.
+     - serious
+     - Bidirectional PCI pins are loaded with 9,700 fF, output-only pins with 10,000 fF.
+     - sign-off electrical
+   * - R11
+     - Judged at the sustained workload's power, the IR limit could pass at 1.6% and allow about 3% at 1.25 times the
+       power virus.
+     - serious
+     - The limits name ``test=power_virus`` as the power workload.
+     - sign-off power and ir
+   * - R12
+     - A cell ceiling of 62,000 lets synthesis produce a design that the core can't hold at 52%.
+     - serious (no change)
+     - The ceiling stays at twice the estimate. The first synthesis checks the estimate, and the utilization check holds
+       the placed design to the core.
+     - first synthesis cell count, utilization check
+   * - R13
+     - ``payload_cycles`` as plain throughput can never reach 128, since a 256-byte write is 138 cycles on the link.
+     - moderate
+     - The figure is defined over eight back-to-back writes, with framing, headers, DLLPs and SKP ordered sets removed.
+     - ``+test=workload``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset of one domain asynchronously clears a buffer pointer that the other domain's running state machine
+       still uses, so a clear inside a setup window can split its state.
+     - serious
+     - Only ``perst_n`` clears both sides asynchronously. A reset of one domain reaches the other as a synchronized
+       level, and the running side ends its bus cycle or TLP, clears synchronously and acknowledges before the buffer
+       reopens.
+     - ``+test=resets``
+   * - S2
+     - Recorded write counts are taken modulo 16, so eight more writes after a record make a drained record look
+       pending again, and a ready completion is refused until the discard timer drops it.
+     - serious
+     - Each record carries a drained flag that is set when the consumer's count reaches the record and held until the
+       piece or request is finished.
+     - ``+test=ordering``, aliasing after eight more writes
+   * - S3
+     - Writes held in the downstream buffer at a Secondary Bus Reset are discarded, but their posted credits never come
+       back, so the link partner runs out of credits after a few resets.
+     - serious
+     - Every discarded write, including one partly received, returns its header and data credits exactly once.
+     - ``+test=resets``, credits restored after two Secondary Bus Resets
+   * - S4
+     - A completion lost beyond the link leaves its queue entry waiting for ever; eight such losses block all upstream
+       reads.
+     - serious
+     - A completion timeout runs while an entry waits for completions. On expiry the error is reported, the next retry
+       gets a target abort, and a generation bit in the tag keeps a late completion from matching a reused entry.
+     - ``+test=errors``, dropped completion
+   * - S5
+     - The lookup was toggled at PCI clock 1, before the byte enables are on the bus, so the queue stores the command
+       instead of the byte enables.
+     - serious
+     - The lookup is toggled at PCI clock 2 with the real byte enables, and every later step moves by one clock
+       (STOP# or TRDY# driven at clock 7 and sampled at clock 8).
+     - ``+test=config``, one-byte I/O and memory reads with their byte enables checked on both sides
+   * - S6
+     - In scan capture one pulse clocks both trees, and crossing paths between them have no hold check.
+     - serious
+     - In test mode two AD pins (``pci_ad[18]`` and ``pci_ad[19]``) enable the capture clock of each tree separately,
+       and both are forced on during shift.
+     - scan shift simulation, shift-mode timing

@@ -1,0 +1,393 @@
+Siracusa-PPB specification
+==========================
+
+Siracusa-PPB is a transparent bridge from one PCI Express Gen1 x1 link to a 32-bit PCI bus at 33.33 MHz. It lets a PCI
+Express CPU board drive a legacy industrial PCI backplane through the board's bus isolators, with at most 10 pF on each
+pin. The chip is built in IHP SG13G2 as one flat level, ``siracusa_ppb``, holding the pad ring, a PCI Express PHY macro
+(a black box with its own views), nine SRAM macros and about 31,000 standard cells.
+
+The upstream side is the PHY's 16-bit PIPE at 125 MHz. The downstream side hosts a secondary PCI bus with four external
+bus masters and the bridge's own arbiter. Software configures the bridge in band, through configuration TLPs that reach
+its type-1 header. What is seen at the ports and in the registers is given in the interface description; this document
+gives the structure, the clocking, the floorplan and the derivation of the main sizes.
+
+Data paths
+----------
+
+Four flows pass through the bridge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow
+     - Path
+     - Buffer
+   * - downstream posted write
+     - ``dll_rx`` steers a memory write inside a window straight into ``u_pwd`` as it arrives, committed on a good LCRC.
+       ``pci_master`` drains each entry as one burst.
+     - ``u_pwd_ram0``, ``u_pwd_ram1`` (8 entries of 256 bytes)
+   * - downstream non-posted request
+     - ``tl_rx`` stores memory reads, I/O and type-1 configuration requests in ``u_rx_ram``, releases each to
+       ``rc_buffer`` once the posted writes received before it have finished on the PCI bus, and ``pci_master`` runs it.
+       Read data returns through ``u_rc_ram`` and ``tl_tx`` sends the completions.
+     - ``u_rx_ram``, ``u_rc_ram``
+   * - upstream posted write
+     - ``pci_target`` claims memory writes outside the windows and posts them into ``u_pwu``. ``tl_tx`` sends them as
+       memory write TLPs.
+     - ``u_pwu_ram0``, ``u_pwu_ram1``
+   * - upstream read
+     - ``pci_target`` retries the master and looks the request up in ``dt_queue``. A new entry starts ``prefetch``, whose
+       memory read TLP is answered by completions that ``tl_rx`` writes straight into the entry's space in the prefetch
+       SRAMs. The master's retry then takes the data.
+     - ``u_pf_ram0``, ``u_pf_ram1`` (8 entries of 256 bytes)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - chip top
+     - ``siracusa_ppb``
+     -
+     - pads, PHY, ``ppb_core``
+   * - physical layer
+     - ``pipe_mac``
+     - pclk
+     - LTSSM for x1 Gen1, ordered sets, scrambler, framing on the 16-bit PIPE
+   * - data link layer
+     - ``dll_tx``, ``dll_rx``, ``replay_buffer``
+     - pclk
+     - sequence numbers, LCRC, ACK/NAK, replay and replay timer, DLLP CRC, flow-control credits
+   * - transaction layer
+     - ``tl_rx``, ``tl_tx``, ``rx_buffer``
+     - pclk
+     - TLP decode and routing by the type-1 windows, TLP build, transmit arbitration under PCI Express ordering,
+       completions, INTx and error messages
+   * - configuration space
+     - ``cfg_space``
+     - pclk
+     - type-1 header, PCI Express and power management capabilities, memory BIST status
+   * - posted-write buffers
+     - ``pw_buffer`` (``u_pwd``, ``u_pwu``)
+     - both
+     - dual-clock buffers of 256-byte entries with Gray pointers
+   * - read-completion buffer
+     - ``rc_buffer``
+     - both
+     - one downstream non-posted request and its read data
+   * - delayed-transaction queue
+     - ``dt_queue``
+     - pclk
+     - ``DT_ENTRIES`` entries with match, select and update in one cycle, discard timers, completion timeouts
+   * - prefetch engines
+     - ``prefetch``
+     - pclk
+     - memory read requests of up to 256 bytes per entry, fill of the prefetch SRAMs
+   * - PCI target
+     - ``pci_target``
+     - pci_clk
+     - claims upstream cycles, posts writes, retries and completes delayed reads
+   * - PCI master
+     - ``pci_master``
+     - pci_clk
+     - drains downstream posted writes as bursts, runs downstream reads, I/O and configuration cycles
+   * - PCI arbiter
+     - ``pci_arbiter``
+     - pci_clk
+     - four external masters and the bridge, rotating priority, parking on the bridge
+   * - PCI I/O
+     - ``pci_io``
+     - pci_clk
+     - AD, C/BE# and PAR registers and enables, parity, test multiplexers
+   * - memory BIST
+     - ``mbist``
+     - both
+     - March C- on all nine SRAMs after every ``perst_n``
+   * - clocks and resets
+     - ``clock_reset``
+     - both
+     - test clock multiplexer, root clock gates, reset synchronizers
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (hold / setup)
+     - Registers
+   * - ``pclk``
+     - PHY output pin ``pclk`` (``u_phy/pclk``)
+     - 8.0 ns
+     - 0.05 / 0.25 ns
+     - link and transaction layers, queue, prefetch, A ports of the SRAMs, memory BIST of the A ports
+   * - ``pci_clk``
+     - pad ``pci_clk``
+     - 30.0 ns
+     - 0.05 / 0.9 ns
+     - PCI target, master, arbiter and I/O registers, B ports of the two-port SRAMs
+   * - ``scan_clk``
+     - pad ``pci_clk``, shift mode only
+     - 50.0 ns
+     - 0.05 / 0.9 ns
+     - every scan flop
+
+``pclk`` and ``pci_clk`` are asynchronous. A signal crosses between them only through a two-flop synchronizer, as a Gray
+pointer of a dual-clock buffer, or as data held stable under a synchronized toggle. Every crossing path is bounded by
+``set_max_delay -ignore_clock_latency 8.0`` with ``set_false_path -hold``. No crossing is cut by a clock group.
+
+The PHY takes its own ``pclk`` back on the clock input ``pclk_in``, which is driven by the core's clock tree like any
+macro clock pin. Its Liberty times the PIPE pins against ``pclk_in`` (receive outputs valid 3.2 ns after the edge, transmit
+inputs set up 3.6 ns before it), so the PIPE budget stays at the PHY pins and does not include the tree's insertion
+delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - ``pclk``, ``pci_clk``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``scan_clk``
+     - ``test_mode`` 1, ``scan_en`` 1
+
+In test mode a clock multiplexer at the ``pclk`` root, placed next to the PHY, replaces ``pclk`` with the ``pci_clk``
+pad, so one pad clocks every flop. Each tree has a root clock gate. Its enable is 1 in functional mode. In test mode it is
+``scan_en`` or the capture enable of that tree (``pci_ad[18]`` for the ``pclk`` tree, ``pci_ad[19]`` for the ``pci_clk``
+tree), so a capture pulse can be given to one domain at a time. Crossing paths are not captured, and the hold of a
+crossing never decides a pattern.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Scope
+   * - ``perst_n``
+     - pad, asynchronous
+     - everything. The PHY is held in reset and the secondary ``pci_rst_n`` is asserted.
+   * - core domain reset
+     - ``perst_n``, memory BIST not done, link down or hot reset, synchronized to ``pclk``
+     - link and transaction layers, queue, prefetch. Sticky configuration bits keep their value.
+   * - PCI domain reset
+     - ``perst_n``, memory BIST not done, hot reset or the Secondary Bus Reset bit, synchronized to ``pci_clk``
+     - PCI target, master, arbiter and I/O. ``pci_rst_n`` is asserted with it.
+
+Only ``perst_n`` clears logic in both domains asynchronously. A reset of one domain reaches the other domain as a
+synchronized level (``core_in_reset_pci``, ``pci_in_reset_core``). The side that keeps running ends its bus cycle or TLP
+legally, clears its own end of each shared structure synchronously, and the structure reopens only when both sides are
+out of reset and have cleared. The cross-domain handshake flops of each buffer and of the lookup are reset by
+``perst_n`` alone.
+
+While the PCI domain is in reset, ``tl_rx`` completes every request routed to the secondary bus at once. Posted writes
+are discarded and their credits returned, and non-posted requests get the master-abort response (Unsupported Request).
+No request waits for a domain in reset, so the configuration write that clears Secondary Bus Reset always gets through.
+Writes held in ``u_pwd`` when the PCI domain is reset are discarded, and each returns its header and data credits
+exactly once, including one that was only partly received.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port A (pclk)
+     - Port B (pci_clk)
+     - Content
+   * - ``u_replay_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``replay_buffer``
+     -
+     - TLPs sent and not yet acknowledged
+   * - ``u_rx_ram``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - ``rx_buffer``
+     -
+     - received non-posted requests
+   * - ``u_pwd_ram0``, ``u_pwd_ram1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - write, ``tl_rx``
+     - read, ``pci_master``
+     - downstream posted-write data, 2 KB
+   * - ``u_pwu_ram0``, ``u_pwu_ram1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - read, ``tl_tx``
+     - write, ``pci_target``
+     - upstream posted-write data, 2 KB
+   * - ``u_pf_ram0``, ``u_pf_ram1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - write, ``prefetch``
+     - read, ``pci_target``
+     - prefetch data, 256 bytes per queue entry
+   * - ``u_rc_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - read, ``tl_tx``
+     - write, ``pci_master``
+     - downstream read data, 1 KB
+
+A single-port SRAM serves one write and one read every two cycles, which matches 4 bytes per two cycles on the 16-bit
+PIPE. Read data arrives 5.3 ns after the clock at the slow corner and goes straight into a flop next to the macro.
+``A_DLY`` and ``B_DLY`` are tied to 1. The BIST ports are driven only by ``mbist``, and each BIST clock is the clock of
+its functional port, so the macro's Liberty arcs time the BIST accesses. Each ``*_BIST_EN`` changes only while that
+port's ``MEN`` has been low for a cycle.
+
+Ordering
+--------
+
+Posted writes pass delayed requests in both directions, so a full queue never blocks a posted write. A read completion
+is delivered to a PCI master only after every downstream posted write received before that completion has finished on
+the PCI bus. Upstream, a completion for a downstream read is sent only after every upstream posted write accepted before
+its data.
+
+A completion can arrive in pieces (a 64-byte read completion boundary splits a 256-byte read into four TLPs), so the
+write count of ``u_pwd`` is recorded for each piece, and a piece is deliverable only once the read count has passed its
+own record. A downstream non-posted request records the same count. Upstream, each downstream read records the write
+count of ``u_pwu`` when its data arrives.
+
+Counts are taken modulo 16 with 8 entries in a buffer. A record is drained when ``(record - count) mod 16`` is 0 or more
+than 8. The drained flag is evaluated in every cycle in which either count can move and is held until the piece or
+request is finished. Evaluated less often, a record seen again after a later lap looks pending, and the ordering model
+(below) reaches a state where the completion can never be delivered.
+
+Delayed-transaction queue
+-------------------------
+
+In one ``pclk`` cycle a lookup is compared against every entry (address, command, byte enables, master number), one
+entry is selected, and its state and timers are updated. The lookup is answered from the state at the start of the
+cycle, and a completion or a timer expiry in the same cycle takes effect at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry state
+     - Answer to a matching lookup
+     - Next state
+   * - free (no match)
+     - RETRY, entry allocated and a memory read requested
+     - waiting
+   * - waiting
+     - RETRY
+     - waiting
+   * - ready
+     - DATA with the entry and the deliverable count
+     - handed out
+   * - handed out
+     - RETRY
+     - handed out
+   * - failed
+     - ABORT (target abort on the bus)
+     - free
+
+A miss with every entry in use is answered with RETRY and allocates nothing. A DATA answer moves the entry out of the
+discard timer's reach until the target's release frees it. An entry released while completion pieces are still
+outstanding stays allocated and absorbs them silently, so normal traffic never logs an Unexpected Completion.
+
+Each entry has two timers. The discard timer counts 2^15 PCI clocks from the data becoming deliverable, on a tick that
+toggles every 32 PCI clocks and is synchronized to ``pclk``, and frees the entry when it expires. The completion timeout
+runs while an entry waits for completions and moves it to failed, reporting the error. A generation bit in the tag keeps
+a late completion from filling a reused entry.
+
+Lookup timing
+-------------
+
+A PCI master sees STOP# or TRDY# within 8 PCI clocks of its address phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PCI clock
+     - Step
+   * - 0
+     - address phase
+   * - 1
+     - address, command and master number registered, decode begins
+   * - 2
+     - DEVSEL# (medium decode), byte enables registered, lookup toggled to ``pclk``
+   * - 3, 4
+     - two ``pclk`` synchronizer flops, one cycle of compare, select and update, the answer toggled back (at most 5
+       ``pclk`` cycles, 40 ns)
+   * - 4, 5
+     - answer through two ``pci_clk`` synchronizer flops
+   * - 6
+     - first word read from the prefetch SRAM on a hit
+   * - 7
+     - STOP# (retry) or TRDY# with data driven, sampled by the master at clock 8
+
+The target never waits on the core. While the core domain is in reset it retries at once without a lookup, and without
+an answer by clock 6 it drives STOP# at clock 7 by itself. The queue's responder answers every lookup toggle exactly
+once, also while the core domain is in reset (then with RETRY and the table untouched), because its toggle flops are reset
+by ``perst_n`` alone. The target keeps a lookup outstanding until its answer arrives and starts no new lookup meanwhile.
+An answer that arrives after the target's own timeout is dropped, and a dropped DATA answer is followed by a release of
+that entry.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model`` (not in CI), were checked before the queue and link RTL was written. Both
+finish in under a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Content
+     - Size
+     - Checks
+   * - ``murphi/ordering.m``
+     - downstream link with sequence numbers, LCRC loss and corruption, ACK/NAK, replay timer, posted credits, the
+       downstream posted-write buffer (2 entries, counts modulo 4), one delayed read completed in two pieces
+     - 4 writes, 2 pieces, 6 TLPs; 629,880 states
+     - no duplicate or lost TLP, no write without a free entry, read data never passes an earlier posted write, no
+       deadlock
+   * - ``murphi/queue.m``
+     - ``dt_queue`` cycle by cycle (2 entries, 2 masters) with the lookup handshake across the two clocks, completions,
+       lost completions, both timers and a core reset at any point
+     - 1,831,732 states
+     - one entry per master, data only to the master that asked, no entry leaked in the handed-out state, the handshake
+       can always settle (liveness)
+
+The models leave out the byte-level data, the exact synchronizer latencies (every interleaving of the two clocks is
+allowed, so the target's own timeout can always fire), REPLAY_NUM rollover, and more than one outstanding completion per
+entry on the link.
+
+What they found, each now a rule above and a bench case:
+
+* A drained flag that is not evaluated at every count step aliases after a later lap, and the read is never delivered.
+* The discard timer could free an entry between the DATA answer and the delivery, letting another master reuse its SRAM
+  space. Hence the handed-out state.
+* After a core reset, an old answer toggle in flight could pair with a new lookup and hand one master's data to another.
+  Hence the responder on ``perst_n``-only flops that answers every toggle, and one outstanding lookup at a time.
+* A DATA answer dropped after the target's timeout left its entry handed out for ever. Hence the release of a late
+  DATA answer.
+
+Test
+----
+
+Full scan has eight chains balanced within one flop, stitched by location after placement, with a lockup latch wherever
+a chain passes from one clock tree to the other. No chain ends on a synchronizer's first stage. Scan inputs are
+``pci_ad[7:0]`` and scan outputs ``pci_ad[15:8]`` in shift mode. In test mode with ``scan_en`` low, ``pci_ad[17:16]``
+show the memory BIST's done and pass flags.
+
+Memory BIST runs March C- on all nine SRAMs in parallel after every ``perst_n``, before the LTSSM leaves Detect. The A
+ports are tested on ``pclk`` and the B ports of the two-port SRAMs on ``pci_clk``, with a compare stage on ``pci_clk``
+beside each two-port SRAM. Pass and fail are latched per SRAM in a status register that configuration reads. It never
+runs while the buffers hold traffic, because both domain resets are held until it is done.
