@@ -1,0 +1,346 @@
+module dt_queue
+  import ppb_pkg::*;
+(
+  input  logic                         pclk,
+  input  logic                         core_rst_n,
+  input  logic                         core_perst_n,
+  input  logic                         pci_in_reset_core,
+
+  input  logic                         lk_req_toggle,
+  input  logic                         lk_op,
+  input  logic [31:2]                  lk_addr,
+  input  logic [3:0]                   lk_cmd,
+  input  logic [3:0]                   lk_be,
+  input  logic [1:0]                   lk_master,
+  input  logic [2:0]                   lk_entry,
+  output logic                         lk_rsp_toggle,
+  output logic [1:0]                   lk_rsp_kind,
+  output logic [2:0]                   lk_rsp_entry,
+  output logic [6:0]                   lk_rsp_dw,
+
+  input  logic                         pci_tick_toggle,
+
+  output logic [DT_ENTRIES-1:0]        entry_alloc,
+  output logic [DT_ENTRIES-1:0]        entry_waiting,
+  output logic [DT_ENTRIES-1:0][31:2]  entry_addr,
+  output logic [DT_ENTRIES-1:0][3:0]   entry_cmd,
+  output logic [DT_ENTRIES-1:0][3:0]   entry_be,
+  input  logic [DT_ENTRIES-1:0]        entry_issued,
+  input  logic [DT_ENTRIES-1:0]        entry_done,
+  input  logic [DT_ENTRIES-1:0]        entry_error,
+  input  logic [DT_ENTRIES-1:0][6:0]   entry_dw,
+
+  output logic                         discard_evt,
+  output logic                         cpl_timeout_evt
+);
+
+  localparam logic [1:0] ENTRY_FREE = 2'd0;
+  localparam logic [1:0] ENTRY_WAIT = 2'd1;
+  localparam logic [1:0] ENTRY_READY = 2'd2;
+  localparam logic [1:0] ENTRY_ERROR = 2'd3;
+
+  // the prescaler ticks every 1024 pclk cycles, and an entry times out on the eighth tick after its request was sent
+  localparam int PRESCALE_WIDTH = 10;
+  localparam logic [10:0] CPL_TIMEOUT_TICKS = 11'd7;
+
+  // 1024 ticks of 32 pci clocks after the first tick make 2^15 clocks
+  localparam logic [10:0] DISCARD_TICKS = 11'd1024;
+
+  // core activity level
+  logic core_active;
+
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_active <= 1'b0;
+    else
+      core_active <= 1'b1;
+  end
+
+  logic queue_active;
+
+  assign queue_active = core_active && !pci_in_reset_core;
+
+  // lookup request crossing
+  logic request_sync;
+
+  sync_2ff u_request_sync (
+    .clk   (pclk),
+    .rst_n (core_perst_n),
+    .d     (lk_req_toggle),
+    .q     (request_sync)
+  );
+
+  // discard tick crossing
+  logic tick_sync;
+  logic tick_last;
+  logic pci_tick;
+
+  sync_2ff u_tick_sync (
+    .clk   (pclk),
+    .rst_n (core_perst_n),
+    .d     (pci_tick_toggle),
+    .q     (tick_sync)
+  );
+
+  always_ff @(posedge pclk or negedge core_perst_n) begin
+    if (!core_perst_n)
+      tick_last <= 1'b0;
+    else
+      tick_last <= tick_sync;
+  end
+
+  assign pci_tick = tick_sync ^ tick_last;
+
+  // completion timeout prescaler
+  logic [PRESCALE_WIDTH-1:0] prescale_count;
+  logic cpl_tick;
+
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      prescale_count <= '0;
+    else
+      prescale_count <= prescale_count + 1'b1;
+  end
+
+  assign cpl_tick = &prescale_count;
+
+  // lookup capture
+  // The request fields and both toggles are cleared by perst only. Every request toggle then gets exactly one answer,
+  // also across a core reset, and the target matches answers to requests by parity.
+  logic request_seen;
+  logic lookup_pending;
+  logic lookup_op;
+  logic [31:2] lookup_addr;
+  logic [3:0] lookup_cmd;
+  logic [3:0] lookup_be;
+  logic [1:0] lookup_master;
+  logic [2:0] lookup_entry;
+
+  always_ff @(posedge pclk or negedge core_perst_n) begin
+    if (!core_perst_n) begin
+      request_seen <= 1'b0;
+      lookup_pending <= 1'b0;
+      lookup_op <= 1'b0;
+      lookup_addr <= '0;
+      lookup_cmd <= '0;
+      lookup_be <= '0;
+      lookup_master <= '0;
+      lookup_entry <= '0;
+    end else if (lookup_pending) begin
+      lookup_pending <= 1'b0;
+    end else if (request_sync != request_seen) begin
+      request_seen <= request_sync;
+      lookup_pending <= 1'b1;
+      lookup_op <= lk_op;
+      lookup_addr <= lk_addr;
+      lookup_cmd <= lk_cmd;
+      lookup_be <= lk_be;
+      lookup_master <= lk_master;
+      lookup_entry <= lk_entry;
+    end
+  end
+
+  // entry table
+  logic [1:0] state [DT_ENTRIES];
+  logic orphan [DT_ENTRIES];
+  logic [1:0] master [DT_ENTRIES];
+  logic [10:0] timer [DT_ENTRIES];
+
+  // compare against every entry
+  logic [DT_ENTRIES-1:0] hit;
+  logic [DT_ENTRIES-1:0] free;
+  logic [DT_ENTRIES-1:0] free_first;
+  logic hit_any;
+  logic free_any;
+  logic [2:0] hit_index;
+  logic [2:0] free_index;
+  logic [1:0] hit_state;
+  logic [6:0] hit_dw;
+
+  always_comb begin
+    for (int e = 0; e < DT_ENTRIES; e++) begin
+      hit[e] = state[e] != ENTRY_FREE
+               && !orphan[e]
+               && entry_addr[e] == lookup_addr
+               && entry_cmd[e] == lookup_cmd
+               && entry_be[e] == lookup_be
+               && master[e] == lookup_master;
+      free[e] = state[e] == ENTRY_FREE;
+    end
+
+    // at most one entry can hit, because a request allocates only on a miss
+    hit_any = |hit;
+    hit_index = '0;
+    hit_state = ENTRY_FREE;
+    hit_dw = '0;
+    for (int e = 0; e < DT_ENTRIES; e++) begin
+      if (hit[e]) begin
+        hit_index = hit_index | 3'(e);
+        hit_state = hit_state | state[e];
+        hit_dw = hit_dw | entry_dw[e];
+      end
+    end
+
+    // lowest free entry
+    free_any = |free;
+    free_index = '0;
+    free_first = '0;
+    for (int e = DT_ENTRIES - 1; e >= 0; e--) begin
+      if (free[e]) begin
+        free_index = 3'(e);
+        free_first = '0;
+        free_first[e] = 1'b1;
+      end
+    end
+  end
+
+  // answer
+  logic lookup_go;
+  logic [1:0] answer_kind;
+  logic [2:0] answer_entry;
+  logic [6:0] answer_dw;
+
+  assign lookup_go = lookup_pending && queue_active;
+
+  always_comb begin
+    answer_kind = LK_RETRY;
+    answer_entry = '0;
+    answer_dw = '0;
+    if (lookup_op) begin
+      answer_kind = LK_ACK;
+      answer_entry = lookup_entry;
+    end else if (!queue_active) begin
+      answer_kind = LK_RETRY;
+    end else if (hit_any) begin
+      answer_entry = hit_index;
+      if (hit_state == ENTRY_READY && hit_dw != '0) begin
+        answer_kind = LK_DATA;
+        answer_dw = hit_dw;
+      end else if (hit_state == ENTRY_ERROR) begin
+        answer_kind = LK_ABORT;
+      end
+    end else if (free_any) begin
+      answer_entry = free_index;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge core_perst_n) begin
+    if (!core_perst_n) begin
+      lk_rsp_toggle <= 1'b0;
+      lk_rsp_kind <= LK_RETRY;
+      lk_rsp_entry <= '0;
+      lk_rsp_dw <= '0;
+    end else if (lookup_pending) begin
+      lk_rsp_toggle <= request_seen;
+      lk_rsp_kind <= answer_kind;
+      lk_rsp_entry <= answer_entry;
+      lk_rsp_dw <= answer_dw;
+    end
+  end
+
+  // entry events
+  logic [DT_ENTRIES-1:0] hit_now;
+  logic [DT_ENTRIES-1:0] release_now;
+  logic [DT_ENTRIES-1:0] deliverable;
+  logic [DT_ENTRIES-1:0] timeout_now;
+  logic [DT_ENTRIES-1:0] discard_now;
+
+  always_comb begin
+    for (int e = 0; e < DT_ENTRIES; e++) begin
+      hit_now[e] = lookup_go && !lookup_op && hit[e];
+      entry_alloc[e] = lookup_go && !lookup_op && !hit_any && free_first[e];
+      release_now[e] = lookup_go && lookup_op && lookup_entry == 3'(e)
+                       && (state[e] == ENTRY_READY || state[e] == ENTRY_ERROR);
+      deliverable[e] = state[e] == ENTRY_READY && entry_dw[e] != '0;
+      timeout_now[e] = state[e] == ENTRY_WAIT && entry_issued[e] && cpl_tick && timer[e] == CPL_TIMEOUT_TICKS;
+      discard_now[e] = (deliverable[e] || state[e] == ENTRY_ERROR) && pci_tick && timer[e] == DISCARD_TICKS;
+      entry_waiting[e] = state[e] == ENTRY_WAIT;
+    end
+  end
+
+  // entry update
+  logic [DT_ENTRIES-1:0] discard_fire;
+  logic [DT_ENTRIES-1:0] timeout_fire;
+
+  for (genvar e = 0; e < DT_ENTRIES; e++) begin : g_entry
+    always_ff @(posedge pclk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        state[e] <= ENTRY_FREE;
+        orphan[e] <= 1'b0;
+        master[e] <= '0;
+        timer[e] <= '0;
+        entry_addr[e] <= '0;
+        entry_cmd[e] <= '0;
+        entry_be[e] <= '0;
+        discard_fire[e] <= 1'b0;
+        timeout_fire[e] <= 1'b0;
+      end else begin
+        discard_fire[e] <= 1'b0;
+        timeout_fire[e] <= 1'b0;
+        case (state[e])
+          ENTRY_FREE: begin
+            if (entry_alloc[e]) begin
+              state[e] <= ENTRY_WAIT;
+              orphan[e] <= 1'b0;
+              timer[e] <= '0;
+              master[e] <= lookup_master;
+              entry_addr[e] <= lookup_addr;
+              entry_cmd[e] <= lookup_cmd;
+              entry_be[e] <= lookup_be;
+            end
+          end
+
+          // a completion that arrives with the timeout wins, since its data is good
+          ENTRY_WAIT: begin
+            if (entry_error[e]) begin
+              state[e] <= orphan[e] ? ENTRY_FREE : ENTRY_ERROR;
+              timer[e] <= '0;
+            end else if (entry_done[e]) begin
+              state[e] <= orphan[e] ? ENTRY_FREE : ENTRY_READY;
+              timer[e] <= '0;
+            end else if (timeout_now[e]) begin
+              state[e] <= orphan[e] ? ENTRY_FREE : ENTRY_ERROR;
+              timer[e] <= '0;
+              timeout_fire[e] <= 1'b1;
+            end else if (entry_issued[e] && cpl_tick) begin
+              timer[e] <= timer[e] + 1'b1;
+            end
+            if (pci_in_reset_core) begin
+              orphan[e] <= 1'b1;
+            end
+          end
+
+          // a retry that meets the discard timer wins and restarts it
+          ENTRY_READY: begin
+            if (pci_in_reset_core || release_now[e]) begin
+              state[e] <= ENTRY_FREE;
+            end else if (hit_now[e] && deliverable[e]) begin
+              timer[e] <= '0;
+            end else if (discard_now[e]) begin
+              state[e] <= ENTRY_FREE;
+              discard_fire[e] <= 1'b1;
+            end else if (deliverable[e] && pci_tick) begin
+              timer[e] <= timer[e] + 1'b1;
+            end
+          end
+
+          ENTRY_ERROR: begin
+            if (pci_in_reset_core || hit_now[e] || release_now[e]) begin
+              state[e] <= ENTRY_FREE;
+            end else if (discard_now[e]) begin
+              state[e] <= ENTRY_FREE;
+              discard_fire[e] <= 1'b1;
+            end else if (pci_tick) begin
+              timer[e] <= timer[e] + 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // events
+  assign discard_evt = |discard_fire;
+  assign cpl_timeout_evt = |timeout_fire;
+
+endmodule

@@ -1,0 +1,150 @@
+module pci_arbiter (
+  input  logic       pci_clk,
+  input  logic       pci_rst_n,
+
+  input  logic [3:0] io_req_n_i,
+  output logic [3:0] io_gnt_n_o,
+
+  input  logic       bridge_req,
+  output logic       bridge_grant,
+  output logic       bridge_grant_next,
+
+  input  logic       bus_frame,
+  input  logic       bus_frame_q,
+  input  logic       bus_irdy_q,
+  output logic [2:0] bus_owner
+);
+
+  // Agents 0 to 3 are the external masters and agent 4 is the bridge.
+  localparam int AGENTS = 5;
+  localparam logic [2:0] BRIDGE = 3'd4;
+
+  // A granted master that leaves the idle bus unused for 16 clocks loses its grant.
+  localparam logic [3:0] START_LIMIT = 4'd15;
+
+  function automatic logic [2:0] next_agent(input logic [2:0] agent);
+    return agent == BRIDGE ? 3'd0 : agent + 3'd1;
+  endfunction
+
+  logic [3:0] req_q;
+  logic [AGENTS-1:0] requests;
+  logic [AGENTS-1:0] grant;
+  logic [AGENTS-1:0] grant_last;
+  logic [AGENTS-1:0] grant_next;
+  logic [2:0] granted;
+  logic [2:0] last_start;
+  logic [3:0] idle_count;
+  logic idle;
+  logic start_missed;
+
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n)
+      req_q <= '0;
+    else
+      req_q <= ~io_req_n_i;
+  end
+
+  assign requests = {bridge_req, req_q};
+  assign idle = !bus_frame_q && !bus_irdy_q;
+  assign start_missed = idle_count == START_LIMIT;
+
+  always_comb begin
+    granted = '0;
+    for (int i = 0; i < AGENTS; i++) begin
+      if (grant[i]) begin
+        granted = 3'(i);
+      end
+    end
+  end
+
+  // rotating priority
+  logic [AGENTS-1:0] eligible;
+  logic candidate_any;
+  logic [2:0] candidate;
+
+  always_comb begin
+    eligible = requests;
+    if (|grant && start_missed) begin
+      eligible[granted] = 1'b0;
+    end
+    candidate_any = |eligible;
+    candidate = BRIDGE;
+    for (int step = AGENTS; step >= 1; step--) begin
+      logic [2:0] agent;
+      agent = last_start;
+      for (int k = 0; k < step; k++) begin
+        agent = next_agent(agent);
+      end
+      if (eligible[agent]) begin
+        candidate = agent;
+      end
+    end
+  end
+
+  // GNT# moves in the same clock only while the bus is busy. On an idle bus one clock passes with no grant, so a
+  // parked agent releases AD before the next one can start.
+  always_comb begin
+    grant_next = grant;
+    if (!(|grant)) begin
+      grant_next = '0;
+      grant_next[candidate] = 1'b1;
+    end else if (idle) begin
+      if (!eligible[granted] && (candidate_any || granted != BRIDGE)) begin
+        grant_next = '0;
+      end
+    end else begin
+      grant_next = '0;
+      grant_next[candidate_any ? candidate : BRIDGE] = 1'b1;
+    end
+  end
+
+  assign bridge_grant_next = grant_next[BRIDGE];
+
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n) begin
+      grant <= '0;
+      grant_last <= '0;
+      idle_count <= '0;
+    end else begin
+      grant <= grant_next;
+      grant_last <= grant;
+      if (!idle || grant_next != grant || granted == BRIDGE) begin
+        idle_count <= '0;
+      end else if (!start_missed) begin
+        idle_count <= idle_count + 1'b1;
+      end
+    end
+  end
+
+  assign io_gnt_n_o = ~grant[3:0];
+  assign bridge_grant = grant[BRIDGE];
+
+  // owner of the transaction
+  // A master starts in the clock after it samples its GNT#, so the owner is the agent that was granted in the clock
+  // before the address phase.
+  logic [2:0] last_granted;
+
+  always_comb begin
+    last_granted = bus_owner;
+    for (int i = 0; i < AGENTS; i++) begin
+      if (grant_last[i]) begin
+        last_granted = 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n) begin
+      bus_owner <= BRIDGE;
+      last_start <= BRIDGE;
+    end else begin
+      if (bus_frame && !bus_frame_q) begin
+        bus_owner <= last_granted;
+      end
+      if (bus_frame_q) begin
+        last_start <= bus_owner;
+      end
+    end
+  end
+
+endmodule

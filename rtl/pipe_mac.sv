@@ -1,0 +1,984 @@
+module pipe_mac
+  import link_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mbist_done,
+
+  output logic [15:0] pipe_tx_data,
+  output logic [1:0]  pipe_tx_datak,
+  output logic        pipe_tx_elec_idle,
+  output logic        pipe_tx_detect_rx,
+  output logic        pipe_tx_compliance,
+  output logic        pipe_rx_polarity,
+  output logic [1:0]  pipe_power_down,
+  input  logic [15:0] pipe_rx_data,
+  input  logic [1:0]  pipe_rx_datak,
+  input  logic        pipe_rx_valid,
+  input  logic        pipe_rx_elec_idle,
+  input  logic [2:0]  pipe_rx_status,
+  input  logic        pipe_phy_status,
+
+  input  logic        mac_tx_valid,
+  input  logic [15:0] mac_tx_data,
+  input  logic [1:0]  mac_tx_datak,
+  input  logic        mac_tx_last,
+  output logic        mac_tx_ready,
+  output logic        mac_rx_valid,
+  output logic [15:0] mac_rx_data,
+  output logic [1:0]  mac_rx_datak,
+  output logic        mac_rx_error,
+  input  logic        retrain_request,
+
+  output logic        link_up,
+  output logic        link_down,
+  output logic        hot_reset
+);
+
+  typedef enum logic [4:0] {
+    DETECT_QUIET,
+    DETECT_ACTIVE,
+    POLL_ENTRY,
+    POLL_ACTIVE,
+    POLL_CONFIG,
+    CFG_LW_START,
+    CFG_LW_ACCEPT,
+    CFG_LN_WAIT,
+    CFG_LN_ACCEPT,
+    CFG_COMPLETE,
+    CFG_IDLE,
+    L0,
+    REC_LOCK,
+    REC_CFG,
+    REC_IDLE,
+    HOT_RESET,
+    DISABLED_SEND,
+    DISABLED_IDLE
+  } ltssm_t;
+
+  typedef enum logic [2:0] {
+    MODE_ELEC_IDLE,
+    MODE_TS1,
+    MODE_TS2,
+    MODE_EIOS,
+    MODE_LOGIC_IDLE,
+    MODE_DATA
+  } tx_mode_t;
+
+  typedef enum logic [1:0] {
+    OS_TS,
+    OS_SKP,
+    OS_EIOS
+  } os_kind_t;
+
+  localparam logic [1:0] POWER_P0 = 2'b00;
+  localparam logic [1:0] POWER_P1 = 2'b10;
+  localparam logic [7:0] N_FTS = 8'd255;
+  localparam logic [7:0] RATE_ID = 8'h02;
+
+  // microsecond tick
+  localparam int TICK_CYCLES = 125;
+
+  localparam logic [15:0] TIMEOUT_2MS = 16'd2000;
+  localparam logic [15:0] TIMEOUT_12MS = 16'd12000;
+  localparam logic [15:0] TIMEOUT_24MS = 16'd24000;
+  localparam logic [15:0] TIMEOUT_48MS = 16'd48000;
+
+  // A skip set is due every 600 cycles (1200 symbol times) and waits at most 140 cycles for the longest packet,
+  // which keeps the interval within 1180 to 1538 symbol times.
+  localparam logic [9:0] SKP_INTERVAL = 10'd599;
+
+  ltssm_t state;
+  ltssm_t state_next;
+
+  // pipe input registers
+  logic [15:0] rx_data_q;
+  logic [1:0]  rx_datak_q;
+  logic        rx_valid_q;
+  logic [2:0]  rx_status_q;
+  logic        rx_elec_idle_q;
+  logic        phy_status_q;
+  logic        phy_status_prev;
+  logic        phy_status_rise;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_data_q <= '0;
+      rx_datak_q <= '0;
+      rx_valid_q <= 1'b0;
+      rx_status_q <= '0;
+      rx_elec_idle_q <= 1'b1;
+      phy_status_q <= 1'b1;
+      phy_status_prev <= 1'b1;
+    end else begin
+      rx_data_q <= pipe_rx_data;
+      rx_datak_q <= pipe_rx_datak;
+      rx_valid_q <= pipe_rx_valid;
+      rx_status_q <= pipe_rx_status;
+      rx_elec_idle_q <= pipe_rx_elec_idle;
+      phy_status_q <= pipe_phy_status;
+      phy_status_prev <= phy_status_q;
+    end
+  end
+
+  assign phy_status_rise = phy_status_q && !phy_status_prev;
+
+  // descrambler
+  logic        scramble_off;
+  logic [15:0] rx_lfsr;
+  logic [15:0] rx_lfsr_next;
+  logic [15:0] rx_plain;
+  logic [15:0] word_raw;
+  logic [15:0] word_data;
+  logic [1:0]  word_k;
+  logic        word_valid;
+  logic        word_error;
+
+  always_comb begin
+    logic [15:0] lfsr;
+    lfsr = rx_lfsr;
+    rx_plain = rx_data_q;
+    for (int s = 0; s < 2; s++) begin
+      if (rx_datak_q[s] && rx_data_q[8*s +: 8] == SYM_COM) begin
+        lfsr = 16'hFFFF;
+      end else if (!(rx_datak_q[s] && rx_data_q[8*s +: 8] == SYM_SKP)) begin
+        if (!rx_datak_q[s] && !scramble_off) begin
+          rx_plain[8*s +: 8] = rx_data_q[8*s +: 8] ^ lfsr_mask(lfsr);
+        end
+        lfsr = lfsr_advance(lfsr);
+      end
+    end
+    rx_lfsr_next = lfsr;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_lfsr <= 16'hFFFF;
+      word_raw <= '0;
+      word_data <= '0;
+      word_k <= '0;
+      word_valid <= 1'b0;
+      word_error <= 1'b0;
+    end else begin
+      if (rx_valid_q) begin
+        rx_lfsr <= rx_lfsr_next;
+      end
+      word_raw <= rx_data_q;
+      word_data <= rx_plain;
+      word_k <= rx_datak_q;
+      word_valid <= rx_valid_q;
+      word_error <= rx_status_q[2];
+    end
+  end
+
+  // symbol alignment
+  // The elastic buffer can add or drop one skip symbol, so a packet or ordered set may start on the odd byte.
+  // Each start symbol moves the word boundary in front of it, and the symbol dropped there is always idle or skip
+  // because packets are a whole number of words long.
+  logic        lo_start;
+  logic        hi_start;
+  logic        odd_offset;
+  logic        use_odd;
+  logic [7:0]  held_raw;
+  logic [7:0]  held_data;
+  logic        held_k;
+  logic        held_error;
+  logic [15:0] aligned_raw;
+  logic [15:0] aligned_data;
+  logic [1:0]  aligned_k;
+  logic        aligned_valid;
+  logic        aligned_error;
+
+  function automatic logic is_start(input logic [7:0] symbol);
+    return symbol == SYM_COM || symbol == SYM_STP || symbol == SYM_SDP;
+  endfunction
+
+  assign lo_start = word_k[0] && is_start(word_raw[7:0]);
+  assign hi_start = word_k[1] && is_start(word_raw[15:8]);
+  assign use_odd = lo_start ? 1'b0 : odd_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_offset <= 1'b0;
+      held_raw <= '0;
+      held_data <= '0;
+      held_k <= 1'b0;
+      held_error <= 1'b0;
+      aligned_raw <= '0;
+      aligned_data <= '0;
+      aligned_k <= '0;
+      aligned_valid <= 1'b0;
+      aligned_error <= 1'b0;
+    end else begin
+      aligned_valid <= word_valid;
+      if (word_valid) begin
+        odd_offset <= hi_start ? 1'b1 : use_odd;
+        held_raw <= word_raw[15:8];
+        held_data <= word_data[15:8];
+        held_k <= word_k[1];
+        held_error <= word_error;
+        if (use_odd) begin
+          aligned_raw <= {word_raw[7:0], held_raw};
+          aligned_data <= {word_data[7:0], held_data};
+          aligned_k <= {word_k[0], held_k};
+          aligned_error <= word_error || held_error;
+        end else begin
+          aligned_raw <= word_raw;
+          aligned_data <= word_data;
+          aligned_k <= word_k;
+          aligned_error <= word_error;
+        end
+      end
+    end
+  end
+
+  // training set parser
+  logic [2:0]  ts_index;
+  logic        ts_active;
+  logic [7:0]  ts_link;
+  logic        ts_link_pad;
+  logic [7:0]  ts_lane;
+  logic        ts_lane_pad;
+  logic [7:0]  ts_control;
+  logic [7:0]  ts_id;
+  logic        ts_data_ok;
+  logic        ts_id_ok;
+  logic        ts_valid;
+  logic        ts_is_ts2;
+  logic        ts_inverted;
+  logic [7:0]  rx_link;
+  logic        rx_link_pad;
+  logic [7:0]  rx_lane;
+  logic        rx_lane_pad;
+  logic [7:0]  rx_control;
+  logic        eios_rx;
+
+  assign ts_data_ok = aligned_valid && !aligned_error && aligned_k == 2'b00;
+  assign ts_id_ok = ts_data_ok && aligned_raw[7:0] == ts_id && aligned_raw[15:8] == ts_id;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_index <= '0;
+      ts_active <= 1'b0;
+      ts_link <= '0;
+      ts_link_pad <= 1'b0;
+      ts_lane <= '0;
+      ts_lane_pad <= 1'b0;
+      ts_control <= '0;
+      ts_id <= '0;
+      ts_valid <= 1'b0;
+      ts_is_ts2 <= 1'b0;
+      ts_inverted <= 1'b0;
+      rx_link <= '0;
+      rx_link_pad <= 1'b0;
+      rx_lane <= '0;
+      rx_lane_pad <= 1'b0;
+      rx_control <= '0;
+      eios_rx <= 1'b0;
+    end else begin
+      ts_valid <= 1'b0;
+      eios_rx <= 1'b0;
+      if (aligned_valid) begin
+        if (aligned_k[0] && aligned_raw[7:0] == SYM_COM) begin
+          ts_index <= 3'd1;
+          ts_link <= aligned_raw[15:8];
+          ts_link_pad <= aligned_k[1];
+          ts_active <= !aligned_error && (!aligned_k[1] || aligned_raw[15:8] == SYM_PAD);
+          eios_rx <= !aligned_error && aligned_k[1] && aligned_raw[15:8] == SYM_IDL;
+        end else if (ts_active) begin
+          ts_index <= ts_index + 3'd1;
+          case (ts_index)
+            3'd1: begin
+              ts_lane <= aligned_raw[7:0];
+              ts_lane_pad <= aligned_k[0];
+              ts_active <= !aligned_error && !aligned_k[1] && (!aligned_k[0] || aligned_raw[7:0] == SYM_PAD);
+            end
+            3'd2: begin
+              ts_control <= aligned_raw[15:8];
+              ts_active <= ts_data_ok;
+            end
+            3'd3: begin
+              ts_id <= aligned_raw[7:0];
+              ts_active <= ts_data_ok && aligned_raw[15:8] == aligned_raw[7:0] &&
+                (aligned_raw[7:0] == TS1_ID || aligned_raw[7:0] == TS2_ID ||
+                 aligned_raw[7:0] == TS1_ID_INVERTED || aligned_raw[7:0] == TS2_ID_INVERTED);
+            end
+            3'd7: begin
+              ts_active <= 1'b0;
+              ts_valid <= ts_id_ok;
+              ts_is_ts2 <= ts_id == TS2_ID || ts_id == TS2_ID_INVERTED;
+              ts_inverted <= ts_id == TS1_ID_INVERTED || ts_id == TS2_ID_INVERTED;
+              rx_link <= ts_link;
+              rx_link_pad <= ts_link_pad;
+              rx_lane <= ts_lane;
+              rx_lane_pad <= ts_lane_pad;
+              rx_control <= ts_control;
+            end
+            default: begin
+              ts_active <= ts_id_ok;
+            end
+          endcase
+        end
+      end else begin
+        ts_active <= 1'b0;
+      end
+    end
+  end
+
+  // logical idle detection
+  logic [3:0] idle_rx_count;
+  logic       idle_word;
+  logic       skip_word;
+
+  assign idle_word = aligned_valid && !aligned_error && aligned_k == 2'b00 && aligned_data == 16'h0000;
+  assign skip_word = aligned_valid && aligned_k != 2'b00 &&
+    (!aligned_k[0] || aligned_raw[7:0] == SYM_COM || aligned_raw[7:0] == SYM_SKP) &&
+    (!aligned_k[1] || aligned_raw[15:8] == SYM_COM || aligned_raw[15:8] == SYM_SKP);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_rx_count <= '0;
+    end else if (state_next != state) begin
+      idle_rx_count <= '0;
+    end else if (idle_word) begin
+      if (idle_rx_count < 4'd8) begin
+        idle_rx_count <= idle_rx_count + 4'd2;
+      end
+    end else if (aligned_valid && !skip_word) begin
+      idle_rx_count <= '0;
+    end
+  end
+
+  // transmit mode of each state
+  tx_mode_t    tx_mode;
+  logic        eios_done;
+  logic [10:0] ts_sent_count;
+
+  always_comb begin
+    case (state)
+      POLL_ACTIVE, CFG_LW_START, CFG_LW_ACCEPT, CFG_LN_WAIT, CFG_LN_ACCEPT, REC_LOCK, HOT_RESET:
+        tx_mode = MODE_TS1;
+      POLL_CONFIG, CFG_COMPLETE, REC_CFG:
+        tx_mode = MODE_TS2;
+      DISABLED_SEND:
+        tx_mode = (ts_sent_count >= 11'd16) ? MODE_EIOS : MODE_TS1;
+      CFG_IDLE, REC_IDLE:
+        tx_mode = MODE_LOGIC_IDLE;
+      L0:
+        tx_mode = MODE_DATA;
+      default:
+        tx_mode = MODE_ELEC_IDLE;
+    endcase
+  end
+
+  // training set fields for the current state
+  logic       ts_link_is_pad;
+  logic       ts_lane_is_pad;
+  logic [7:0] ts_control_bits;
+
+  always_comb begin
+    ts_link_is_pad = state == POLL_ACTIVE || state == POLL_CONFIG || state == CFG_LW_START;
+    ts_lane_is_pad = ts_link_is_pad || state == CFG_LW_ACCEPT;
+    ts_control_bits = 8'h00;
+    if (state == HOT_RESET) begin
+      ts_control_bits[TS_HOT_RESET] = 1'b1;
+    end
+    if (state == DISABLED_SEND) begin
+      ts_control_bits[TS_DISABLE_LINK] = 1'b1;
+    end
+  end
+
+  // ordered set and packet selection
+  logic [7:0]  link_number;
+  logic [7:0]  lane_number;
+  logic        tx_in_packet;
+  logic        os_active;
+  os_kind_t    os_kind;
+  logic [2:0]  os_index;
+  logic        os_ts2;
+  logic        os_lane_pad;
+  logic [7:0]  os_control;
+  logic [9:0]  skp_count;
+  logic        skp_due;
+  logic        take_dll;
+  logic        ts_sent;
+  logic        idle_sent;
+
+  logic        pick_start_os;
+  os_kind_t    pick_kind;
+  logic [2:0]  pick_index;
+  logic [15:0] pick_data;
+  logic [1:0]  pick_k;
+  logic [1:0]  pick_com;
+  logic [1:0]  pick_skp;
+  logic [1:0]  pick_scramble;
+  logic        pick_elec_idle;
+
+  logic [15:0] picked_data;
+  logic [1:0]  picked_k;
+  logic [1:0]  picked_com;
+  logic [1:0]  picked_skp;
+  logic [1:0]  picked_scramble;
+  logic        picked_elec_idle;
+
+  assign mac_tx_ready = tx_in_packet || (!os_active && !skp_due && tx_mode == MODE_DATA);
+  assign take_dll = mac_tx_valid && mac_tx_ready;
+
+  always_comb begin
+    pick_start_os = 1'b0;
+    pick_kind = os_kind;
+    pick_index = os_index;
+    pick_data = 16'h0000;
+    pick_k = 2'b00;
+    pick_com = 2'b00;
+    pick_skp = 2'b00;
+    pick_scramble = 2'b00;
+    pick_elec_idle = 1'b0;
+
+    if (!tx_in_packet && !os_active) begin
+      if (tx_mode == MODE_ELEC_IDLE) begin
+        pick_elec_idle = 1'b1;
+      end else if (skp_due) begin
+        pick_start_os = 1'b1;
+        pick_kind = OS_SKP;
+      end else if (tx_mode == MODE_TS1 || tx_mode == MODE_TS2) begin
+        pick_start_os = 1'b1;
+        pick_kind = OS_TS;
+      end else if (tx_mode == MODE_EIOS) begin
+        pick_start_os = 1'b1;
+        pick_kind = OS_EIOS;
+      end
+    end
+    if (pick_start_os) begin
+      pick_index = 3'd0;
+    end
+
+    if (take_dll) begin
+      pick_data = mac_tx_data;
+      pick_k = mac_tx_datak;
+      pick_scramble = ~mac_tx_datak;
+    end else if (os_active || pick_start_os) begin
+      case (pick_kind)
+        OS_SKP: begin
+          pick_data = (pick_index == 3'd0) ? {SYM_SKP, SYM_COM} : {SYM_SKP, SYM_SKP};
+          pick_k = 2'b11;
+          pick_com = (pick_index == 3'd0) ? 2'b01 : 2'b00;
+          pick_skp = (pick_index == 3'd0) ? 2'b10 : 2'b11;
+        end
+        OS_EIOS: begin
+          pick_data = (pick_index == 3'd0) ? {SYM_IDL, SYM_COM} : {SYM_IDL, SYM_IDL};
+          pick_k = 2'b11;
+          pick_com = (pick_index == 3'd0) ? 2'b01 : 2'b00;
+        end
+        default: begin
+          case (pick_index)
+            3'd0: begin
+              pick_data = {ts_link_is_pad ? SYM_PAD : link_number, SYM_COM};
+              pick_k = {ts_link_is_pad, 1'b1};
+              pick_com = 2'b01;
+            end
+            3'd1: begin
+              pick_data = {N_FTS, os_lane_pad ? SYM_PAD : lane_number};
+              pick_k = {1'b0, os_lane_pad};
+            end
+            3'd2: begin
+              pick_data = {os_control, RATE_ID};
+            end
+            default: begin
+              pick_data = os_ts2 ? {TS2_ID, TS2_ID} : {TS1_ID, TS1_ID};
+            end
+          endcase
+        end
+      endcase
+    end else if (tx_mode == MODE_DATA || tx_mode == MODE_LOGIC_IDLE) begin
+      pick_scramble = 2'b11;
+    end else begin
+      pick_elec_idle = 1'b1;
+    end
+
+    if (scramble_off) begin
+      pick_scramble = 2'b00;
+    end
+  end
+
+  assign ts_sent = os_active && os_kind == OS_TS && os_index == 3'd7;
+  assign eios_done = os_active && os_kind == OS_EIOS && os_index == 3'd1;
+  assign idle_sent = !tx_in_packet && !os_active && !pick_start_os && !take_dll &&
+    tx_mode == MODE_LOGIC_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_in_packet <= 1'b0;
+      os_active <= 1'b0;
+      os_kind <= OS_TS;
+      os_index <= '0;
+      os_ts2 <= 1'b0;
+      os_lane_pad <= 1'b1;
+      os_control <= '0;
+      skp_count <= '0;
+      skp_due <= 1'b0;
+      picked_data <= '0;
+      picked_k <= '0;
+      picked_com <= '0;
+      picked_skp <= '0;
+      picked_scramble <= '0;
+      picked_elec_idle <= 1'b1;
+    end else begin
+      // A link layer held in reset can leave its packet unfinished, so a missing word also ends the packet.
+      if (take_dll) begin
+        tx_in_packet <= !mac_tx_last;
+      end else if (!mac_tx_valid) begin
+        tx_in_packet <= 1'b0;
+      end
+
+      if (pick_start_os) begin
+        os_active <= 1'b1;
+        os_kind <= pick_kind;
+        os_index <= 3'd1;
+        os_ts2 <= tx_mode == MODE_TS2;
+        os_lane_pad <= ts_lane_is_pad;
+        os_control <= ts_control_bits;
+      end else if (os_active) begin
+        os_index <= os_index + 3'd1;
+        if ((os_kind == OS_TS && os_index == 3'd7) || (os_kind != OS_TS && os_index == 3'd1)) begin
+          os_active <= 1'b0;
+        end
+      end
+
+      if (pick_start_os && pick_kind == OS_SKP) begin
+        skp_count <= '0;
+        skp_due <= 1'b0;
+      end else if (tx_mode == MODE_ELEC_IDLE) begin
+        skp_count <= '0;
+        skp_due <= 1'b0;
+      end else if (skp_count == SKP_INTERVAL) begin
+        skp_due <= 1'b1;
+      end else begin
+        skp_count <= skp_count + 10'd1;
+      end
+
+      picked_data <= pick_data;
+      picked_k <= pick_k;
+      picked_com <= pick_com;
+      picked_skp <= pick_skp;
+      picked_scramble <= pick_scramble;
+      picked_elec_idle <= pick_elec_idle;
+    end
+  end
+
+  // scrambler
+  logic [15:0] tx_lfsr;
+  logic [15:0] tx_lfsr_next;
+  logic [15:0] tx_scrambled;
+
+  always_comb begin
+    logic [15:0] lfsr;
+    lfsr = tx_lfsr;
+    tx_scrambled = picked_data;
+    for (int s = 0; s < 2; s++) begin
+      if (picked_com[s]) begin
+        lfsr = 16'hFFFF;
+      end else if (!picked_skp[s]) begin
+        if (picked_scramble[s]) begin
+          tx_scrambled[8*s +: 8] = picked_data[8*s +: 8] ^ lfsr_mask(lfsr);
+        end
+        lfsr = lfsr_advance(lfsr);
+      end
+    end
+    tx_lfsr_next = lfsr;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_lfsr <= 16'hFFFF;
+      pipe_tx_data <= '0;
+      pipe_tx_datak <= '0;
+      pipe_tx_elec_idle <= 1'b1;
+    end else begin
+      tx_lfsr <= tx_lfsr_next;
+      pipe_tx_data <= picked_elec_idle ? 16'h0000 : tx_scrambled;
+      pipe_tx_datak <= picked_elec_idle ? 2'b00 : picked_k;
+      pipe_tx_elec_idle <= picked_elec_idle;
+    end
+  end
+
+  assign pipe_tx_compliance = 1'b0;
+
+  // state timer in microseconds
+  logic [6:0]  tick_count;
+  logic        tick;
+  logic [15:0] state_us;
+  logic        state_change;
+  logic        timer_restart;
+
+  assign tick = tick_count == 7'(TICK_CYCLES - 1);
+  assign state_change = state_next != state;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      state_us <= '0;
+    end else begin
+      tick_count <= tick ? 7'd0 : tick_count + 7'd1;
+      if (state_change || timer_restart) begin
+        state_us <= '0;
+      end else if (tick && state_us != 16'hFFFF) begin
+        state_us <= state_us + 16'd1;
+      end
+    end
+  end
+
+  // received training set classification
+  logic ts_pads;
+  logic ts_ours;
+  logic ts_match;
+  logic ts_other;
+  logic hot_reset_ts;
+  logic disable_ts;
+  logic [3:0] match_count;
+  logic [3:0] match_count_next;
+  logic [3:0] other_count;
+  logic [3:0] other_count_next;
+  logic [1:0] hot_reset_count;
+  logic [1:0] disable_count;
+  logic       match_seen;
+  logic       receive_done;
+  logic       rx_enough;
+  logic [4:0] sent_after;
+  logic       directives;
+  logic       elec_idle_seen;
+  logic [3:0] elec_idle_cycles;
+  logic       power_wait;
+  logic       phy_ready;
+  logic       linkup;
+  logic [7:0] next_link_number;
+  logic [7:0] next_lane_number;
+
+  assign ts_pads = rx_link_pad && rx_lane_pad;
+  assign ts_ours = !rx_link_pad && rx_link == link_number && !rx_lane_pad && rx_lane == lane_number;
+  assign hot_reset_ts = ts_valid && !ts_is_ts2 && rx_control[TS_HOT_RESET];
+  assign disable_ts = ts_valid && !ts_is_ts2 && rx_control[TS_DISABLE_LINK];
+
+  always_comb begin
+    ts_match = 1'b0;
+    ts_other = 1'b0;
+    case (state)
+      POLL_ACTIVE: ts_match = ts_pads && !ts_inverted;
+      POLL_CONFIG: ts_match = ts_is_ts2 && ts_pads;
+      CFG_LW_START: ts_match = !ts_is_ts2 && !rx_link_pad && rx_lane_pad;
+      CFG_LW_ACCEPT: ts_match = !ts_is_ts2 && !rx_link_pad && rx_link == link_number && !rx_lane_pad;
+      CFG_LN_WAIT, CFG_LN_ACCEPT, CFG_COMPLETE, REC_CFG: begin
+        ts_match = ts_is_ts2 && ts_ours;
+        ts_other = state == REC_CFG && !ts_is_ts2 && !ts_ours;
+      end
+      REC_LOCK: begin
+        ts_match = ts_ours;
+        ts_other = rx_link_pad;
+      end
+      default: ts_match = 1'b0;
+    endcase
+  end
+
+  // Eight matching sets stay counted while the own sets still go out, because the partner may move on first.
+  assign rx_enough = receive_done || (ts_valid && match_count_next >= 4'd8) ||
+    ((state == CFG_IDLE || state == REC_IDLE) && idle_rx_count >= 4'd8);
+
+  assign match_count_next = !ts_valid ? match_count :
+    (ts_match ? (match_count == 4'd15 ? match_count : match_count + 4'd1) : 4'd0);
+  assign other_count_next = !ts_valid ? other_count :
+    (ts_other ? (other_count == 4'd15 ? other_count : other_count + 4'd1) : 4'd0);
+
+  // Hot reset and disable are honoured only after polling.
+  assign directives = state == CFG_LW_START || state == CFG_LW_ACCEPT || state == CFG_LN_WAIT ||
+    state == CFG_LN_ACCEPT || state == CFG_COMPLETE || state == CFG_IDLE || state == REC_LOCK ||
+    state == REC_CFG || state == REC_IDLE;
+
+  // next state
+  always_comb begin
+    state_next = state;
+    timer_restart = 1'b0;
+    next_link_number = link_number;
+    next_lane_number = lane_number;
+
+    case (state)
+      DETECT_QUIET: begin
+        if (mbist_done && phy_ready && !power_wait &&
+            (state_us >= TIMEOUT_12MS || !rx_elec_idle_q)) begin
+          state_next = DETECT_ACTIVE;
+        end
+      end
+
+      DETECT_ACTIVE: begin
+        if (phy_status_rise) begin
+          state_next = (rx_status_q == 3'b011) ? POLL_ENTRY : DETECT_QUIET;
+        end
+      end
+
+      POLL_ENTRY: begin
+        if (!power_wait) begin
+          state_next = POLL_ACTIVE;
+        end
+      end
+
+      POLL_ACTIVE: begin
+        if (rx_enough && ts_sent_count[10]) begin
+          state_next = POLL_CONFIG;
+        end else if (state_us >= TIMEOUT_24MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      POLL_CONFIG: begin
+        if (rx_enough && sent_after[4]) begin
+          state_next = CFG_LW_START;
+        end else if (state_us >= TIMEOUT_48MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      CFG_LW_START: begin
+        if (ts_valid && ts_match) begin
+          next_link_number = rx_link;
+        end
+        if (ts_valid && match_count_next >= 4'd2) begin
+          state_next = CFG_LW_ACCEPT;
+        end else if (state_us >= TIMEOUT_24MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      CFG_LW_ACCEPT: begin
+        if (ts_valid && ts_match) begin
+          next_lane_number = rx_lane;
+        end
+        if (ts_valid && match_count_next >= 4'd2) begin
+          state_next = CFG_LN_WAIT;
+        end else if (state_us >= TIMEOUT_2MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      CFG_LN_WAIT: begin
+        if (ts_valid && match_count_next >= 4'd2) begin
+          state_next = CFG_LN_ACCEPT;
+        end else if (state_us >= TIMEOUT_2MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      CFG_LN_ACCEPT: begin
+        if (ts_valid && match_count_next >= 4'd2) begin
+          state_next = CFG_COMPLETE;
+        end else if (state_us >= TIMEOUT_2MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      CFG_COMPLETE: begin
+        if (rx_enough && sent_after[4]) begin
+          state_next = CFG_IDLE;
+        end else if (state_us >= TIMEOUT_2MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      CFG_IDLE, REC_IDLE: begin
+        if (rx_enough && sent_after[3]) begin
+          state_next = L0;
+        end else if (state_us >= TIMEOUT_2MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      L0: begin
+        if (ts_valid || eios_rx || retrain_request || elec_idle_cycles == 4'hF) begin
+          state_next = REC_LOCK;
+        end
+      end
+
+      REC_LOCK: begin
+        if (rx_enough) begin
+          state_next = REC_CFG;
+        end else if (ts_valid && other_count_next >= 4'd8) begin
+          state_next = CFG_LW_START;
+        end else if (state_us >= TIMEOUT_24MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      REC_CFG: begin
+        if (rx_enough && sent_after[4]) begin
+          state_next = REC_IDLE;
+        end else if (ts_valid && other_count_next >= 4'd8) begin
+          state_next = CFG_LW_START;
+        end else if (state_us >= TIMEOUT_48MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      HOT_RESET: begin
+        timer_restart = hot_reset_ts;
+        if (!hot_reset_ts && state_us >= TIMEOUT_2MS) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      DISABLED_SEND: begin
+        if (eios_done) begin
+          state_next = DISABLED_IDLE;
+        end
+      end
+
+      DISABLED_IDLE: begin
+        if (elec_idle_seen && !rx_elec_idle_q) begin
+          state_next = DETECT_QUIET;
+        end
+      end
+
+      default: state_next = DETECT_QUIET;
+    endcase
+
+    if (directives && hot_reset_ts && hot_reset_count != 2'd0) begin
+      state_next = HOT_RESET;
+    end else if (directives && disable_ts && disable_count != 2'd0) begin
+      state_next = DISABLED_SEND;
+    end
+  end
+
+  // ltssm registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= DETECT_QUIET;
+      match_count <= '0;
+      other_count <= '0;
+      hot_reset_count <= '0;
+      disable_count <= '0;
+      match_seen <= 1'b0;
+      receive_done <= 1'b0;
+      sent_after <= '0;
+      ts_sent_count <= '0;
+      link_number <= '0;
+      lane_number <= '0;
+      elec_idle_seen <= 1'b0;
+      elec_idle_cycles <= '0;
+      power_wait <= 1'b0;
+      phy_ready <= 1'b0;
+      pipe_power_down <= POWER_P1;
+      pipe_tx_detect_rx <= 1'b0;
+      pipe_rx_polarity <= 1'b0;
+      scramble_off <= 1'b0;
+      linkup <= 1'b0;
+    end else begin
+      state <= state_next;
+      link_number <= next_link_number;
+      lane_number <= next_lane_number;
+
+      if (!phy_status_q) begin
+        phy_ready <= 1'b1;
+      end
+
+      if (state_change) begin
+        match_count <= '0;
+        other_count <= '0;
+        hot_reset_count <= '0;
+        disable_count <= '0;
+        match_seen <= 1'b0;
+        receive_done <= 1'b0;
+        sent_after <= '0;
+        ts_sent_count <= '0;
+      end else begin
+        receive_done <= rx_enough;
+        match_count <= match_count_next;
+        other_count <= other_count_next;
+        if (ts_valid) begin
+          hot_reset_count <= !hot_reset_ts ? 2'd0 : (hot_reset_count == 2'd3 ? 2'd3 : hot_reset_count + 2'd1);
+          disable_count <= !disable_ts ? 2'd0 : (disable_count == 2'd3 ? 2'd3 : disable_count + 2'd1);
+        end
+        if ((ts_valid && ts_match) || (idle_word && (state == CFG_IDLE || state == REC_IDLE))) begin
+          match_seen <= 1'b1;
+        end
+        if (match_seen && (ts_sent || idle_sent) && !sent_after[4]) begin
+          sent_after <= sent_after + 5'd1;
+        end
+        if (ts_sent && !ts_sent_count[10]) begin
+          ts_sent_count <= ts_sent_count + 11'd1;
+        end
+      end
+
+      if (state == L0 && rx_elec_idle_q) begin
+        if (elec_idle_cycles != 4'hF) begin
+          elec_idle_cycles <= elec_idle_cycles + 4'd1;
+        end
+      end else begin
+        elec_idle_cycles <= '0;
+      end
+
+      if (state != DISABLED_IDLE) begin
+        elec_idle_seen <= 1'b0;
+      end else if (rx_elec_idle_q) begin
+        elec_idle_seen <= 1'b1;
+      end
+
+      // power state handshake
+      if (power_wait && phy_status_rise) begin
+        power_wait <= 1'b0;
+      end
+      if (state_change && state_next == POLL_ENTRY) begin
+        pipe_power_down <= POWER_P0;
+        power_wait <= 1'b1;
+      end else if (state_change && state_next == DETECT_QUIET && pipe_power_down != POWER_P1) begin
+        pipe_power_down <= POWER_P1;
+        power_wait <= 1'b1;
+      end
+
+      if (state_change && state_next == DETECT_ACTIVE) begin
+        pipe_tx_detect_rx <= 1'b1;
+      end else if (state == DETECT_ACTIVE && phy_status_rise) begin
+        pipe_tx_detect_rx <= 1'b0;
+      end
+
+      if (state == DETECT_QUIET) begin
+        pipe_rx_polarity <= 1'b0;
+      end else if (state == POLL_ACTIVE && ts_valid && ts_inverted) begin
+        pipe_rx_polarity <= 1'b1;
+      end
+
+      if (state == DETECT_QUIET) begin
+        scramble_off <= 1'b0;
+      end else if (state == CFG_COMPLETE && ts_valid && ts_match && rx_control[TS_NO_SCRAMBLE]) begin
+        scramble_off <= 1'b1;
+      end
+
+      if (state_change && state_next == L0) begin
+        linkup <= 1'b1;
+      end else if (state_change &&
+                   (state_next == DETECT_QUIET || state_next == HOT_RESET || state_next == DISABLED_SEND)) begin
+        linkup <= 1'b0;
+      end
+    end
+  end
+
+  // status
+  // The status outputs come straight from flops because link_down and hot_reset assert the core reset.
+  logic pass_packets;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_up <= 1'b0;
+      hot_reset <= 1'b0;
+      pass_packets <= 1'b0;
+    end else begin
+      link_up <= state_next == L0;
+      hot_reset <= state_next == HOT_RESET;
+      pass_packets <= state_next == L0 || state_next == CFG_IDLE || state_next == REC_IDLE;
+    end
+  end
+
+  assign link_down = !linkup;
+
+  assign mac_rx_valid = aligned_valid && pass_packets;
+  assign mac_rx_data = aligned_data;
+  assign mac_rx_datak = aligned_k;
+  assign mac_rx_error = aligned_error;
+
+endmodule

@@ -1,0 +1,318 @@
+module prefetch
+  import ppb_pkg::*;
+(
+  input  logic                         pclk,
+  input  logic                         rst_n,
+
+  input  logic [DT_ENTRIES-1:0]        entry_alloc,
+  input  logic [DT_ENTRIES-1:0]        entry_waiting,
+  input  logic [DT_ENTRIES-1:0][31:2]  entry_addr,
+  input  logic [DT_ENTRIES-1:0][3:0]   entry_cmd,
+  input  logic [DT_ENTRIES-1:0][3:0]   entry_be,
+  output logic [DT_ENTRIES-1:0]        entry_issued,
+  output logic [DT_ENTRIES-1:0]        entry_done,
+  output logic [DT_ENTRIES-1:0]        entry_error,
+  output logic [DT_ENTRIES-1:0][6:0]   entry_dw,
+
+  output logic                         pfr_valid,
+  input  logic                         pfr_ready,
+  output logic [31:2]                  pfr_addr,
+  output logic [6:0]                   pfr_len_dw,
+  output logic [3:0]                   pfr_first_be,
+  output logic [3:0]                   pfr_last_be,
+  output logic [7:0]                   pfr_tag,
+
+  input  logic                         pfc_start,
+  input  logic [7:0]                   pfc_tag,
+  input  logic [2:0]                   pfc_status,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]                  pfc_byte_count,
+  input  logic [9:0]                   pfc_len_dw,
+  input  logic [6:0]                   pfc_lower_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         pfc_valid,
+  input  logic [31:0]                  pfc_data,
+  input  logic                         pfc_end,
+  input  logic                         pfc_ok,
+
+  output logic [1:0]                   pfa_men,
+  output logic                         pfa_wen,
+  output logic [7:0]                   pfa_addr,
+  output logic [31:0]                  pfa_din,
+
+  input  logic [3:0]                   pwd_wr_count,
+  input  logic [3:0]                   pwd_rd_count,
+
+  output logic                         unexp_cpl_evt
+);
+
+  localparam int PIECES = 4;
+
+  function automatic logic [6:0] request_length(input logic [5:0] offset, input logic [3:0] command);
+    if (command == CMD_MEM_READ_LINE || command == CMD_MEM_READ_MULT)
+      return 7'd64 - {1'b0, offset};
+    else
+      return 7'd1;
+  endfunction
+
+  // a record has drained once the consumer count has reached it, and no entry can be more than eight ahead
+  function automatic logic record_drained(input logic [3:0] record, input logic [3:0] count);
+    logic [3:0] distance;
+    distance = record - count;
+    return distance == 4'd0 || distance > 4'd8;
+  endfunction
+
+  // per entry request state
+  logic [DT_ENTRIES-1:0] issue_pending;
+  logic [1:0] generation [DT_ENTRIES];
+  logic [6:0] received [DT_ENTRIES];
+
+  // per entry pieces, filled in arrival order
+  logic [PIECES-1:0] piece_used [DT_ENTRIES];
+  logic [PIECES-1:0] piece_drained [DT_ENTRIES];
+  logic [6:0] piece_end [DT_ENTRIES][PIECES];
+  logic [3:0] piece_record [DT_ENTRIES][PIECES];
+
+  // request issue
+  logic [2:0] issue_index;
+  logic [2:0] pfr_entry;
+  logic issue_load;
+
+  always_comb begin
+    issue_index = '0;
+    for (int e = DT_ENTRIES - 1; e >= 0; e--) begin
+      if (issue_pending[e]) begin
+        issue_index = 3'(e);
+      end
+    end
+  end
+
+  assign issue_load = |issue_pending && (!pfr_valid || pfr_ready);
+
+  logic issue_line;
+  logic [6:0] issue_length;
+
+  assign issue_line = entry_cmd[issue_index] == CMD_MEM_READ_LINE || entry_cmd[issue_index] == CMD_MEM_READ_MULT;
+  assign issue_length = request_length(entry_addr[issue_index][7:2], entry_cmd[issue_index]);
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pfr_valid <= 1'b0;
+      pfr_addr <= '0;
+      pfr_len_dw <= '0;
+      pfr_first_be <= '0;
+      pfr_last_be <= '0;
+      pfr_tag <= '0;
+      pfr_entry <= '0;
+    end else if (issue_load) begin
+      pfr_valid <= 1'b1;
+      pfr_addr <= entry_addr[issue_index];
+      pfr_len_dw <= issue_length;
+      pfr_first_be <= issue_line ? 4'hf : entry_be[issue_index];
+      pfr_last_be <= issue_length == 7'd1 ? 4'h0 : 4'hf;
+      pfr_tag <= {3'b000, generation[issue_index], issue_index};
+      pfr_entry <= issue_index;
+    end else if (pfr_ready) begin
+      pfr_valid <= 1'b0;
+    end
+  end
+
+  // completion piece
+  logic piece_active;
+  logic [2:0] piece_entry;
+  logic piece_match;
+  logic piece_success;
+  logic [6:0] piece_offset;
+
+  logic [2:0] start_entry;
+  logic [4:0] start_expected;
+  logic start_match;
+
+  assign start_entry = pfc_tag[2:0];
+  assign start_expected = entry_addr[start_entry][6:2] + received[start_entry][4:0];
+
+  // A tag matches only the current generation of a waiting entry, so a completion that comes after a timeout or
+  // after the entry was reused is dropped as unexpected.
+  always_comb begin
+    start_match = pfc_tag[7:5] == 3'b000
+                  && 32'(start_entry) < DT_ENTRIES
+                  && pfc_tag[4:3] == generation[start_entry]
+                  && entry_waiting[start_entry]
+                  && entry_issued[start_entry]
+                  && !entry_done[start_entry]
+                  && !entry_error[start_entry]
+                  && pfc_lower_addr[6:2] == start_expected;
+  end
+
+  logic [2:0] current_entry;
+  logic current_match;
+  logic current_success;
+  logic [6:0] current_offset;
+  logic current_live;
+  logic write_word;
+  logic [6:0] offset_after;
+
+  always_comb begin
+    if (pfc_start) begin
+      current_entry = start_entry;
+      current_match = start_match;
+      current_success = pfc_status == 3'b000;
+      current_offset = received[start_entry];
+    end else begin
+      current_entry = piece_entry;
+      current_match = piece_active && piece_match;
+      current_success = piece_success;
+      current_offset = piece_offset;
+    end
+    current_live = current_match && entry_waiting[current_entry];
+    write_word = pfc_valid && current_live && current_success && current_offset < 7'd64;
+    offset_after = current_offset + 7'(write_word);
+  end
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      piece_active <= 1'b0;
+      piece_entry <= '0;
+      piece_match <= 1'b0;
+      piece_success <= 1'b0;
+      piece_offset <= '0;
+    end else begin
+      if (pfc_start) begin
+        piece_active <= 1'b1;
+        piece_entry <= start_entry;
+        piece_match <= start_match;
+        piece_success <= pfc_status == 3'b000;
+      end
+      if (pfc_end) begin
+        piece_active <= 1'b0;
+      end
+      piece_offset <= offset_after;
+    end
+  end
+
+  // prefetch memory write
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pfa_men <= '0;
+      pfa_wen <= 1'b0;
+      pfa_addr <= '0;
+      pfa_din <= '0;
+    end else begin
+      pfa_men <= {write_word && current_entry[2], write_word && !current_entry[2]};
+      pfa_wen <= write_word;
+      pfa_addr <= {current_entry[1:0], current_offset[5:0]};
+      pfa_din <= pfc_data;
+    end
+  end
+
+  // completion end
+  logic end_commit;
+  logic end_failed;
+
+  assign end_commit = pfc_end && pfc_ok && current_live;
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      unexp_cpl_evt <= 1'b0;
+    end else begin
+      unexp_cpl_evt <= pfc_end && pfc_ok && !current_live;
+    end
+  end
+
+  assign end_failed = end_commit && !current_success;
+
+  // entry state
+  for (genvar e = 0; e < DT_ENTRIES; e++) begin : g_entry
+    logic commit_here;
+    logic [1:0] piece_slot;
+
+    assign commit_here = end_commit && current_success && current_entry == 3'(e);
+
+    // only a completer that splits finer than 64 bytes can send a fifth piece, which is merged into the last
+    always_comb begin
+      piece_slot = 2'(PIECES - 1);
+      for (int p = PIECES - 1; p >= 0; p--) begin
+        if (!piece_used[e][p]) begin
+          piece_slot = 2'(p);
+        end
+      end
+    end
+
+    always_ff @(posedge pclk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_pending[e] <= 1'b0;
+        entry_issued[e] <= 1'b0;
+        entry_done[e] <= 1'b0;
+        entry_error[e] <= 1'b0;
+        generation[e] <= '0;
+        received[e] <= '0;
+        piece_used[e] <= '0;
+        piece_drained[e] <= '0;
+        for (int p = 0; p < PIECES; p++) begin
+          piece_end[e][p] <= '0;
+          piece_record[e][p] <= '0;
+        end
+      end else if (entry_alloc[e]) begin
+        issue_pending[e] <= 1'b1;
+        entry_issued[e] <= 1'b0;
+        entry_done[e] <= 1'b0;
+        entry_error[e] <= 1'b0;
+        generation[e] <= generation[e] + 1'b1;
+        received[e] <= '0;
+        piece_used[e] <= '0;
+        piece_drained[e] <= '0;
+      end else begin
+        if (issue_load && issue_index == 3'(e)) begin
+          issue_pending[e] <= 1'b0;
+        end
+        if (pfr_valid && pfr_ready && pfr_entry == 3'(e)) begin
+          entry_issued[e] <= 1'b1;
+        end
+        if (end_failed && current_entry == 3'(e)) begin
+          entry_error[e] <= 1'b1;
+        end
+
+        // drained flags stay set until the entry is reused, because later laps of the counts would alias
+        for (int p = 0; p < PIECES; p++) begin
+          if (piece_used[e][p] && record_drained(piece_record[e][p], pwd_rd_count)) begin
+            piece_drained[e][p] <= 1'b1;
+          end
+        end
+
+        if (commit_here) begin
+          received[e] <= offset_after;
+          piece_used[e][piece_slot] <= 1'b1;
+          piece_end[e][piece_slot] <= offset_after;
+          piece_record[e][piece_slot] <= pwd_wr_count;
+          piece_drained[e][piece_slot] <= record_drained(pwd_wr_count, pwd_rd_count);
+          if (offset_after >= request_length(entry_addr[e][7:2], entry_cmd[e])) begin
+            entry_done[e] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    // deliverable count
+    logic [6:0] deliverable;
+    logic prefix;
+
+    always_comb begin
+      deliverable = '0;
+      prefix = 1'b1;
+      for (int p = 0; p < PIECES; p++) begin
+        prefix = prefix && piece_used[e][p] && piece_drained[e][p];
+        if (prefix) begin
+          deliverable = piece_end[e][p];
+        end
+      end
+    end
+
+    always_ff @(posedge pclk or negedge rst_n) begin
+      if (!rst_n)
+        entry_dw[e] <= '0;
+      else
+        entry_dw[e] <= deliverable;
+    end
+  end
+
+endmodule

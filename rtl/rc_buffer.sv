@@ -1,0 +1,232 @@
+module rc_buffer (
+  input  logic        pclk,
+  input  logic        core_rst_n,
+  input  logic        core_perst_n,
+  input  logic        pci_clk,
+  input  logic        pci_rst_n,
+  input  logic        pci_perst_n,
+  input  logic        pci_in_reset_core,
+
+  input  logic        dreq_valid,
+  output logic        dreq_ready,
+  input  logic [3:0]  dreq_cmd,
+  input  logic [31:0] dreq_addr,
+  input  logic [3:0]  dreq_first_be,
+  input  logic [3:0]  dreq_last_be,
+  input  logic [8:0]  dreq_len_dw,
+  input  logic [31:0] dreq_wdata,
+  input  logic [63:0] dreq_hdr,
+
+  output logic        dcpl_valid,
+  output logic [1:0]  dcpl_status,
+  output logic [8:0]  dcpl_len_dw,
+  output logic [63:0] dcpl_hdr,
+  output logic [3:0]  dcpl_cmd,
+  output logic [3:0]  dcpl_pwu_record,
+  input  logic        dcpl_done,
+
+  input  logic        rc_rd_en,
+  input  logic [7:0]  rc_rd_addr,
+  output logic [31:0] rc_rd_data,
+
+  output logic        mreq_valid,
+  output logic [3:0]  mreq_cmd,
+  output logic [31:0] mreq_addr,
+  output logic [3:0]  mreq_first_be,
+  output logic [3:0]  mreq_last_be,
+  output logic [8:0]  mreq_len_dw,
+  output logic [31:0] mreq_wdata,
+  input  logic        mreq_done,
+  input  logic [1:0]  mreq_status,
+  input  logic [8:0]  mreq_len_done,
+  input  logic        mrd_wr_valid,
+  input  logic [7:0]  mrd_wr_addr,
+  input  logic [31:0] mrd_wr_data,
+  input  logic [3:0]  pwu_wr_count_pci,
+
+  output logic        ma_men,
+  output logic        ma_wen,
+  output logic        ma_ren,
+  output logic [7:0]  ma_addr,
+  output logic [31:0] ma_din,
+  input  logic [31:0] ma_dout,
+  output logic        mb_men,
+  output logic        mb_wen,
+  output logic        mb_ren,
+  output logic [7:0]  mb_addr,
+  output logic [31:0] mb_din,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] mb_dout
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  localparam logic [1:0] STATUS_MASTER_ABORT = 2'd1;
+
+  // core activity level
+  logic core_active;
+
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_active <= 1'b0;
+    else
+      core_active <= 1'b1;
+  end
+
+  // pci activity level
+  logic pci_active;
+
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n)
+      pci_active <= 1'b0;
+    else
+      pci_active <= 1'b1;
+  end
+
+  // crossing signals
+  logic request_toggle;
+  logic request_sync;
+  logic done_toggle;
+  logic done_sync;
+
+  sync_2ff u_request_sync (
+    .clk   (pci_clk),
+    .rst_n (pci_perst_n),
+    .d     (request_toggle),
+    .q     (request_sync)
+  );
+
+  sync_2ff u_done_sync (
+    .clk   (pclk),
+    .rst_n (core_perst_n),
+    .d     (done_toggle),
+    .q     (done_sync)
+  );
+
+  // request registers
+  // The request and both toggles are cleared by perst only. A core reset then cannot change a request that the PCI
+  // master is running, and its result is taken and dropped when it comes back.
+  logic done_seen;
+  logic outstanding;
+  logic request_take;
+  logic busy;
+
+  assign outstanding = request_toggle != done_seen;
+  assign dreq_ready = core_active && !pci_in_reset_core && !busy && !dcpl_valid && !outstanding;
+  assign request_take = dreq_valid && dreq_ready;
+
+  always_ff @(posedge pclk or negedge core_perst_n) begin
+    if (!core_perst_n) begin
+      request_toggle <= 1'b0;
+      done_seen <= 1'b0;
+      mreq_cmd <= '0;
+      mreq_addr <= '0;
+      mreq_first_be <= '0;
+      mreq_last_be <= '0;
+      mreq_len_dw <= '0;
+      mreq_wdata <= '0;
+      dcpl_hdr <= '0;
+    end else begin
+      if (request_take) begin
+        request_toggle <= !request_toggle;
+        mreq_cmd <= dreq_cmd;
+        mreq_addr <= dreq_addr;
+        mreq_first_be <= dreq_first_be;
+        mreq_last_be <= dreq_last_be;
+        mreq_len_dw <= dreq_len_dw;
+        mreq_wdata <= dreq_wdata;
+        dcpl_hdr <= dreq_hdr;
+      end
+      if (done_sync != done_seen) begin
+        done_seen <= done_sync;
+      end
+    end
+  end
+
+  assign dcpl_cmd = mreq_cmd;
+
+  // completion registers
+  logic [1:0] result_status;
+  logic [8:0] result_len;
+  logic [3:0] result_record;
+
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      dcpl_valid <= 1'b0;
+      dcpl_status <= '0;
+      dcpl_len_dw <= '0;
+      dcpl_pwu_record <= '0;
+    end else begin
+      if (request_take) begin
+        busy <= 1'b1;
+      end
+      if (busy && done_sync != done_seen) begin
+        busy <= 1'b0;
+        dcpl_valid <= 1'b1;
+        dcpl_status <= result_status;
+        dcpl_len_dw <= result_len;
+        dcpl_pwu_record <= result_record;
+      end
+      if (dcpl_done) begin
+        dcpl_valid <= 1'b0;
+      end
+    end
+  end
+
+  // pci side
+  // While its own domain is in reset the PCI side answers a waiting request as a master abort. The core then never
+  // waits on a bus that is held in reset.
+  logic request_seen;
+  logic pending;
+  logic finishing;
+
+  assign pending = request_sync != request_seen;
+  assign mreq_valid = pending && pci_active && !finishing;
+
+  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+    if (!pci_perst_n) begin
+      request_seen <= 1'b0;
+      done_toggle <= 1'b0;
+      finishing <= 1'b0;
+      result_status <= '0;
+      result_len <= '0;
+      result_record <= '0;
+    end else if (finishing) begin
+      finishing <= 1'b0;
+      done_toggle <= !done_toggle;
+      request_seen <= request_sync;
+    end else if (pending && !pci_active) begin
+      finishing <= 1'b1;
+      result_status <= STATUS_MASTER_ABORT;
+      result_len <= '0;
+      result_record <= pwu_wr_count_pci;
+    end else if (pending && mreq_done) begin
+      finishing <= 1'b1;
+      result_status <= mreq_status;
+      result_len <= mreq_len_done;
+      result_record <= pwu_wr_count_pci;
+    end
+  end
+
+  // read data from the pci master
+  assign mb_men = mrd_wr_valid;
+  assign mb_wen = mrd_wr_valid;
+  assign mb_ren = 1'b0;
+  assign mb_addr = mrd_wr_addr;
+  assign mb_din = mrd_wr_data;
+
+  // read data to the transaction layer
+  assign ma_men = rc_rd_en;
+  assign ma_wen = 1'b0;
+  assign ma_ren = rc_rd_en;
+  assign ma_addr = rc_rd_addr;
+  assign ma_din = '0;
+
+  always_ff @(posedge pclk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      rc_rd_data <= '0;
+    else
+      rc_rd_data <= ma_dout;
+  end
+
+endmodule

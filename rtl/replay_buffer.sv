@@ -1,0 +1,212 @@
+module replay_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        dl_up,
+
+  input  logic        tx_tlp_valid,
+  input  logic        tx_tlp_sop,
+  input  logic        tx_tlp_eop,
+  input  logic [31:0] tx_tlp_data,
+  output logic        tx_tlp_ready,
+
+  input  logic [11:0] ackd_seq,
+  input  logic        rewind,
+  input  logic        pop,
+  output logic [2:0]  head_count,
+  output logic [31:0] head_data,
+  output logic        head_last,
+  output logic [11:0] stream_seq,
+
+  output logic        rpl_men,
+  output logic        rpl_wen,
+  output logic        rpl_ren,
+  output logic [7:0]  rpl_addr,
+  output logic [31:0] rpl_din,
+  input  logic [31:0] rpl_dout
+);
+
+  // A new tlp needs room for the longest one (4 header, 64 payload and 1 digest dwords) and the write queue, and
+  // the flag lags the write pointer by two cycles.
+  localparam logic [8:0] SPACE_NEEDED = 9'd74;
+
+  // The 16 end pointers hold 15 outstanding tlps, and the flag can miss one commit and one queued tlp.
+  localparam logic [11:0] MOST_OUTSTANDING = 12'd12;
+
+  // tlp end pointers by sequence number
+  logic [8:0]  tlp_end [16];
+  logic [11:0] write_seq;
+  logic [8:0]  write_ptr;
+
+  // write queue
+  logic [31:0] queue_data [2];
+  logic        queue_eop [2];
+  logic [1:0]  queue_count;
+  logic        queue_head;
+  logic        queue_tail;
+  logic        in_tlp;
+  logic        space_ok;
+  logic        accept;
+  logic        write_now;
+
+  // read stream
+  logic [8:0]  fetch_ptr;
+  logic [11:0] fetch_seq;
+  logic        fetch_last;
+  logic        read_now;
+  logic        read_stage1;
+  logic        read_stage2;
+  logic        last_stage1;
+  logic        last_stage2;
+  logic [31:0] read_q;
+  logic [31:0] fifo_data [4];
+  logic        fifo_last [4];
+  logic [1:0]  fifo_head;
+  logic [1:0]  fifo_tail;
+  logic [2:0]  fifo_count;
+  logic [2:0]  inflight;
+
+  // oldest tlp that the transmitter can still read
+  logic [11:0] base_seq;
+  logic [11:0] base_seq_q;
+  logic [3:0]  base_index;
+  logic [8:0]  base_ptr;
+  logic [8:0]  used;
+  logic [11:0] outstanding;
+  logic [11:0] ack_distance;
+  logic [11:0] stream_distance;
+
+  assign ack_distance = write_seq - (ackd_seq + 12'd1);
+  assign stream_distance = write_seq - stream_seq;
+  assign base_seq = (ack_distance >= stream_distance) ? ackd_seq + 12'd1 : stream_seq;
+  assign base_index = base_seq_q[3:0] - 4'd1;
+  assign base_ptr = tlp_end[base_index];
+  assign used = write_ptr - base_ptr;
+  assign outstanding = write_seq - base_seq_q;
+
+  assign tx_tlp_ready = dl_up && queue_count != 2'd2 && (in_tlp || space_ok);
+  assign accept = tx_tlp_valid && tx_tlp_ready;
+
+  // Reads take the port first. A read issued in the cycle of a rewind is dropped with the rest of the stream.
+  assign inflight = {2'b00, read_stage1} + {2'b00, read_stage2};
+  assign read_now = fetch_seq != write_seq && fifo_count + inflight < 3'd4;
+  assign fetch_last = fetch_ptr + 9'd1 == tlp_end[fetch_seq[3:0]];
+  assign write_now = queue_count != 2'd0 && !read_now;
+
+  assign rpl_men = read_now || write_now;
+  assign rpl_ren = read_now;
+  assign rpl_wen = write_now;
+  assign rpl_addr = read_now ? fetch_ptr[7:0] : write_ptr[7:0];
+  assign rpl_din = queue_data[queue_head];
+
+  assign head_count = fifo_count;
+  assign head_data = fifo_data[fifo_head];
+  assign head_last = fifo_last[fifo_head];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_seq_q <= '0;
+      space_ok <= 1'b0;
+    end else begin
+      base_seq_q <= base_seq;
+      space_ok <= 9'd256 - used >= SPACE_NEEDED && outstanding <= MOST_OUTSTANDING;
+    end
+  end
+
+  // write side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_head <= 1'b0;
+      queue_tail <= 1'b0;
+      in_tlp <= 1'b0;
+      write_ptr <= '0;
+      write_seq <= '0;
+      for (int i = 0; i < 16; i++) begin
+        tlp_end[i] <= '0;
+      end
+    end else begin
+      if (accept) begin
+        queue_tail <= !queue_tail;
+        in_tlp <= !tx_tlp_eop;
+      end
+      queue_count <= queue_count + {1'b0, accept} - {1'b0, write_now};
+
+      if (write_now) begin
+        queue_head <= !queue_head;
+        write_ptr <= write_ptr + 9'd1;
+        if (queue_eop[queue_head]) begin
+          tlp_end[write_seq[3:0]] <= write_ptr + 9'd1;
+          write_seq <= write_seq + 12'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      queue_data[queue_tail] <= tx_tlp_data;
+      queue_eop[queue_tail] <= tx_tlp_eop;
+    end
+  end
+
+  // read side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_ptr <= '0;
+      fetch_seq <= '0;
+      stream_seq <= '0;
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      last_stage1 <= 1'b0;
+      last_stage2 <= 1'b0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else if (rewind) begin
+      fetch_ptr <= tlp_end[ackd_seq[3:0]];
+      fetch_seq <= ackd_seq + 12'd1;
+      stream_seq <= ackd_seq + 12'd1;
+      read_stage1 <= 1'b0;
+      read_stage2 <= 1'b0;
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      fifo_count <= '0;
+    end else begin
+      read_stage1 <= read_now;
+      last_stage1 <= fetch_last;
+      read_stage2 <= read_stage1;
+      last_stage2 <= last_stage1;
+
+      if (read_now) begin
+        fetch_ptr <= fetch_ptr + 9'd1;
+        if (fetch_last) begin
+          fetch_seq <= fetch_seq + 12'd1;
+        end
+      end
+
+      if (read_stage2) begin
+        fifo_tail <= fifo_tail + 2'd1;
+      end
+      if (pop) begin
+        fifo_head <= fifo_head + 2'd1;
+        if (fifo_last[fifo_head]) begin
+          stream_seq <= stream_seq + 12'd1;
+        end
+      end
+      fifo_count <= fifo_count + {2'b00, read_stage2} - {2'b00, pop};
+    end
+  end
+
+  // macro output register
+  always_ff @(posedge clk) begin
+    read_q <= rpl_dout;
+    if (read_stage2) begin
+      fifo_data[fifo_tail] <= read_q;
+      fifo_last[fifo_tail] <= last_stage2;
+    end
+  end
+
+  sop_in_place: assert property (@(posedge clk) !accept || tx_tlp_sop == !in_tlp);
+  pop_not_empty: assert property (@(posedge clk) !pop || fifo_count != 3'd0);
+
+endmodule
