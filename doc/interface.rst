@@ -202,3 +202,70 @@ The bridge advertises 8 posted headers and 128 posted data credits (the 2 KB of 
 non-posted data credits, and infinite completion credits, since every completion it can receive answers a request for
 which SRAM space is reserved. Credits of a posted write come back when the write has left ``u_pwd`` on the PCI bus, or at
 once when the write is not forwarded.
+
+Secondary bus: the bridge as target
+-----------------------------------
+
+Clocks are counted from the address phase (clock 0). The bridge decodes with medium DEVSEL# timing, driving DEVSEL#
+from clock 2.
+
+It claims Memory Read, Memory Read Line, Memory Read Multiple, Memory Write and Memory Write and Invalidate when Bus
+Master Enable is set and address bits 31:20 lie outside both the memory window and the prefetchable window (a window
+whose base is above its limit is empty). It never claims its own cycles, a cycle with an address parity error while
+Parity Error Response is set, or I/O, configuration, special cycle, interrupt acknowledge and dual address cycles, which
+end in master abort.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+   * - write, an entry of ``u_pwu`` free and earlier entries committed
+     - TRDY# from clock 2, one data phase per clock
+   * - write, no entry free or the core domain in reset
+     - retry (STOP# without TRDY#)
+   * - write reaching a 256-byte boundary, or a data phase whose byte enables would make the memory write TLP illegal
+     - the entry ends and a new one starts; without a free entry for the next phase, disconnect without data
+   * - write or read with AD[1:0] not 00 (a burst order other than linear)
+     - disconnect with the first data phase (TRDY# and STOP# together)
+   * - read, core domain in reset, lookup channel busy, or an earlier posted write not yet committed
+     - retry at once, no lookup
+   * - read, lookup answered RETRY
+     - STOP# in the clock after the answer is seen
+   * - read, lookup answered DATA by clock 5
+     - TRDY# with data two clocks after the answer, one DW per clock up to the deliverable count, STOP# with the last DW
+   * - read, lookup answered ABORT
+     - target abort (STOP# with DEVSEL# deasserted), Signaled Target Abort
+   * - read, no answer by clock 6
+     - STOP# at clock 7; the late answer is dropped and the lookup channel stays busy until it arrives
+
+Within a write entry the first DW of a multi-DW entry may have byte enables 1111, 1110, 1100 or 1000, the middle DWs
+1111, and the last DW 0001, 0011, 0111 or 1111. AD is driven from clock 2 of a read, with its value undefined until
+TRDY#. TRDY#, STOP# and DEVSEL# are driven high for one clock after the last data phase, then released.
+
+Secondary bus: the bridge as master
+-----------------------------------
+
+Posted writes go first. A downstream non-posted request waits while ``u_pwd`` holds an entry. Each posted entry is one
+Memory Write burst, 64 data phases for a 256-byte write unless the target or the latency timer cuts it. After a retry or
+disconnect the bridge holds its request off for 2 clocks and continues at the next DW. No DEVSEL# by clock 5 is a master
+abort (FRAME# deasserted from clock 5, IRDY# one clock later): a posted write is discarded, a request returns the
+master-abort status, and Received Master Abort is set. A target abort discards the write or returns that status and sets
+Received Target Abort. The latency timer counts from FRAME#; once it has reached the Secondary Latency Timer and GNT# is
+removed, the next data phase is the last. Software must set the Secondary Latency Timer to at least 48h for a 256-byte
+write to leave as one burst of 64 data phases while other masters request the bus. Reads fetch exactly the requested
+DWs with the first and last byte enables and 1111 between, and a retried request is repeated until it completes.
+
+Secondary bus: arbitration, parking and parity
+----------------------------------------------
+
+The arbiter serves the four external masters and the bridge with rotating priority, starting after the last owner. On a
+busy bus GNT# may move in one clock. On an idle bus one clock passes with no GNT# asserted. A master granted on an idle
+bus that does not start within 16 clocks is passed over. With no request the bus is parked on the bridge, which then
+drives AD to 0, C/BE# to 0000 and PAR one clock later.
+
+PAR is driven one clock after every AD value that the bridge drives. On bad received data (writes to the bridge, reads by
+the bridge) PERR# is asserted in the second clock after the data phase when Parity Error Response is set, driven high
+for one clock and released. An address or data parity error sets Detected Parity Error. An upstream write with a data
+parity error is forwarded unchanged. SERR# on the secondary bus sets Received System Error and sends ERR_FATAL or
+ERR_NONFATAL upstream when enabled.

@@ -202,6 +202,44 @@ No request waits for a domain in reset, so the configuration write that clears S
 Writes held in ``u_pwd`` when the PCI domain is reset are discarded, and each returns its header and data credits
 exactly once, including one that was only partly received.
 
+Each reset alone has the following outcome in each buffer and in the queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Core domain reset alone (link down, hot reset)
+     - PCI domain reset alone (Secondary Bus Reset)
+   * - ``u_pwd``
+     - The entry being received is abandoned. The PCI master finishes the burst it has started, then every entry is
+       discarded. No credits are reported, because the link itself restarts.
+     - ``tl_rx`` finishes or drops the TLP it is receiving. Every entry is discarded and reported once, so its credits
+       return.
+   * - ``u_pwu``
+     - ``tl_tx`` abandons the entry it is reading. A target burst in progress is taken but discarded, new writes are
+       retried, then every entry is discarded.
+     - The target's open entry is abandoned. ``tl_tx`` finishes the memory write it has started, then every entry is
+       discarded.
+   * - ``rc_buffer``
+     - A request running on the PCI bus completes there and its result is dropped. No new request is taken until that
+       result returns.
+     - A waiting request is answered as master-aborted (length 0) and never runs after the reset.
+   * - ``dt_queue``, ``prefetch``
+     - Everything is cleared. Every lookup still gets exactly one answer (RETRY, or ACK for a release).
+     - Ready and failed entries are freed. Waiting entries stop matching and are freed when their completion or timeout
+       arrives, without an Unexpected Completion.
+
+Either buffer reopens when both sides are out of reset and have cleared, about 3 PCI clocks and 3 ``pclk`` cycles after
+the later release. For about 120 ns after a Secondary Bus Reset ends, ``u_pwd`` is still closed, and a posted write that
+arrives then is dropped with its credits returned.
+
+The reset logic works as follows. ``pipe_reset_n`` to the PHY follows ``perst_n`` directly, since the PHY stops ``pclk``
+while it is in reset. ``core_perst_n`` and ``pci_perst_n`` are ``perst_n`` through two-flop reset synchronizers.
+``core_rst_n`` is a flop of memory BIST done, no link down and no hot reset, asserted one cycle after its cause. The PCI
+domain reset is computed on ``pclk`` (memory BIST done, no hot reset, no Secondary Bus Reset), synchronized into
+``pci_clk`` and registered again, so its assertion and release take about 3 PCI clocks, and ``pci_rst_n`` follows it.
+In test mode every domain reset is ``perst_n`` directly. The discard tick is cleared by ``perst_n`` alone.
+
 Memories
 --------
 
@@ -282,29 +320,55 @@ cycle, and a completion or a timer expiry in the same cycle takes effect at its 
      - Answer to a matching lookup
      - Next state
    * - free (no match)
-     - RETRY, entry allocated and a memory read requested
+     - RETRY, the lowest free entry allocated and its memory read requested
      - waiting
-   * - waiting
+   * - waiting (some requested word still missing, or not yet drained)
      - RETRY
      - waiting
-   * - ready
-     - DATA with the entry and the deliverable count
-     - handed out
-   * - handed out
-     - RETRY
-     - handed out
-   * - failed
+   * - ready (every requested word arrived and drained)
+     - DATA with the entry and the deliverable count, the discard timer restarted
+     - ready
+   * - failed (completion with UR or CA status, or completion timeout)
      - ABORT (target abort on the bus)
      - free
 
-A miss with every entry in use is answered with RETRY and allocates nothing. A DATA answer moves the entry out of the
-discard timer's reach until the target's release frees it. An entry released while completion pieces are still
-outstanding stays allocated and absorbs them silently, so normal traffic never logs an Unexpected Completion.
+A miss with every entry in use is answered with RETRY and allocates nothing, and an entry freed in the same cycle is free
+only from the next one. The target's release op frees a ready or failed entry and is answered with ACK. A release for an
+entry that a core reset already cleared is acknowledged and changes nothing. Data is handed out only once every requested
+word has arrived, so no completion piece is still outstanding when an entry is released.
 
-Each entry has two timers. The discard timer counts 2^15 PCI clocks from the data becoming deliverable, on a tick that
-toggles every 32 PCI clocks and is synchronized to ``pclk``, and frees the entry when it expires. The completion timeout
-runs while an entry waits for completions and moves it to failed, reporting the error. A generation bit in the tag keeps
-a late completion from filling a reused entry.
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one cycle on one entry
+     - Outcome
+   * - retry and completion (good, error or timeout)
+     - RETRY, then ready, failed, or failed with the timeout event
+   * - completion and completion timeout, with or without a retry
+     - the completion wins, no timeout event
+   * - retry and discard expiry on a ready entry
+     - DATA, the discard timer restarts, no discard event
+   * - retry and discard expiry on a failed entry
+     - ABORT and free, no event
+   * - release and discard expiry
+     - ACK and free, no event
+
+Events on several entries in one cycle give one pulse of each event.
+
+The discard timer expires on the 1,025th tick after the data becomes deliverable or the entry fails, where a tick
+toggles every 32 PCI clocks and is synchronized to ``pclk``. That is 32,768 to 32,800 PCI clocks (2^15 as the plan
+requires), and the entry is then freed with the discard event. A DATA answer restarts it. A delivery takes at most 64
+data phases with at most 8 wait states each, far less than the discard time, so an entry is never discarded while its
+data is being read.
+
+The completion timeout fires on the 8th tick of a 1,024-cycle ``pclk`` prescaler after ``tl_tx`` accepts the memory read,
+which is 7,169 to 8,192 cycles (57.4 to 65.5 us, inside the PCI Express range of 50 us to 50 ms). The entry fails, the
+error is reported, and a late completion is dropped as an Unexpected Completion. The memory read's tag is
+``{3'b000, generation[1:0], entry[2:0]}``, so a late completion can't fill a reused entry unless it is at least three
+reuses of that entry late (about 190 us).
+
+A Memory Read fetches the one addressed DW with its byte enables. Memory Read Line and Memory Read Multiple fetch from
+the address to the end of its 256-byte block with all bytes enabled.
 
 Lookup timing
 -------------
@@ -332,12 +396,13 @@ A PCI master sees STOP# or TRDY# within 8 PCI clocks of its address phase.
    * - 7
      - STOP# (retry) or TRDY# with data driven, sampled by the master at clock 8
 
-The target never waits on the core. While the core domain is in reset it retries at once without a lookup, and without
-an answer by clock 6 it drives STOP# at clock 7 by itself. The queue's responder answers every lookup toggle exactly
-once, also while the core domain is in reset (then with RETRY and the table untouched), because its toggle flops are reset
-by ``perst_n`` alone. The target keeps a lookup outstanding until its answer arrives and starts no new lookup meanwhile.
-An answer that arrives after the target's own timeout is dropped, and a dropped DATA answer is followed by a release of
-that entry.
+The target never waits on the core. While the core domain is in reset, while the lookup channel is busy, or while an
+earlier posted write is not yet committed, it retries at once at clock 2 without a lookup. An answer seen in clock
+``k`` of 5 or less gives TRDY# with data from clock ``k + 2``. A DATA answer seen in clock 6 gives a retry and leaves the
+entry ready for the next attempt. Without an answer by clock 6 the target drives STOP# at clock 7 by itself. The
+queue's responder answers every lookup toggle exactly once, also while the core domain is in reset (then with RETRY and
+the table untouched), because its toggle flops are reset by ``perst_n`` alone. The target keeps the channel busy until
+the answer arrives, drops a late answer, and starts no new lookup meanwhile.
 
 Protocol models
 ---------------
@@ -373,11 +438,12 @@ What they found, each now a rule above and a bench case:
 
 * A drained flag that is not evaluated at every count step aliases after a later lap, and the read is never delivered.
 * The discard timer could free an entry between the DATA answer and the delivery, letting another master reuse its SRAM
-  space. Hence the handed-out state.
+  space. The model, in which a timer can fire at any time, holds such an entry in a handed-out state. The RTL restarts
+  the discard timer at the DATA answer instead, which serves because a delivery is bounded far below the discard time.
 * After a core reset, an old answer toggle in flight could pair with a new lookup and hand one master's data to another.
   Hence the responder on ``perst_n``-only flops that answers every toggle, and one outstanding lookup at a time.
-* A DATA answer dropped after the target's timeout left its entry handed out for ever. Hence the release of a late
-  DATA answer.
+* A DATA answer dropped after the target's timeout left its entry handed out for ever in the model. In the RTL the entry
+  stays ready, so the master's next retry takes the data, or the discard timer frees it.
 
 Test
 ----
@@ -388,6 +454,9 @@ a chain passes from one clock tree to the other. No chain ends on a synchronizer
 show the memory BIST's done and pass flags.
 
 Memory BIST runs March C- on all nine SRAMs in parallel after every ``perst_n``, before the LTSSM leaves Detect. The A
-ports are tested on ``pclk`` and the B ports of the two-port SRAMs on ``pci_clk``, with a compare stage on ``pci_clk``
-beside each two-port SRAM. Pass and fail are latched per SRAM in a status register that configuration reads. It never
+ports of all nine are tested first on ``pclk``, then the B ports of the seven two-port SRAMs on ``pci_clk``, with a
+compare stage on ``pci_clk`` beside each two-port SRAM, since both ports reach the same array. Each port's BIST enable
+stays high for 2,565 cycles, with no access in the cycle before or after it changes, and the test is done 97.6 us after
+``perst_n`` rises (33.33 MHz ``pci_clk``). The data backgrounds are solid 0 and 1; the bit-mask pins are tied high and
+tested only as write enables. Pass and fail are latched per SRAM in a status register that configuration reads. It never
 runs while the buffers hold traffic, because both domain resets are held until it is done.
