@@ -8,6 +8,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/pad_in.sv",

@@ -72,8 +72,19 @@ module clock_reset (
   );
 
   // in test mode every reset comes straight from the perst_n pin, so the tester controls it during shift and capture
-  assign core_perst_n = test_mode ? perst_n_pad : core_perst_sync_n;
-  assign pci_perst_n = test_mode ? perst_n_pad : pci_perst_sync_n;
+  reset_mux u_core_perst_n_mux (
+    .functional_rst_n (core_perst_sync_n),
+    .test_rst_n       (perst_n_pad),
+    .test_mode        (test_mode),
+    .rst_n            (core_perst_n)
+  );
+
+  reset_mux u_pci_perst_n_mux (
+    .functional_rst_n (pci_perst_sync_n),
+    .test_rst_n       (perst_n_pad),
+    .test_mode        (test_mode),
+    .rst_n            (pci_perst_n)
+  );
   assign phy_rst_n = core_perst_n;
 
   // the phy stops pclk while it is held in reset, so its reset cannot wait for a pclk edge
@@ -117,7 +128,12 @@ module clock_reset (
     end
   end
 
-  assign core_rst_n = test_mode ? perst_n_pad : core_run;
+  reset_mux u_core_rst_n_mux (
+    .functional_rst_n (core_run),
+    .test_rst_n       (perst_n_pad),
+    .test_mode        (test_mode),
+    .rst_n            (core_rst_n)
+  );
 
   // pci domain reset
   logic pci_run_granted;
@@ -138,7 +154,12 @@ module clock_reset (
     end
   end
 
-  assign pci_rst_n = test_mode ? perst_n_pad : pci_run;
+  reset_mux u_pci_rst_n_mux (
+    .functional_rst_n (pci_run),
+    .test_rst_n       (perst_n_pad),
+    .test_mode        (test_mode),
+    .rst_n            (pci_rst_n)
+  );
   assign io_rst_n_o = pci_rst_n;
 
   // reset levels seen by the other domain
