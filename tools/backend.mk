@@ -1,0 +1,85 @@
+BACKEND := $(BUILD)/backend
+FINAL := $(BACKEND)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+KLAYOUT := klayout -b
+KLAYOUT_KIT := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+BACKEND_TIMING := flow/settings.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc
+
+# laypnr's own options: a bound on clock skew, which its tree builder otherwise spends on timing, and extraction
+# that goes on past the analog pad nets, which it takes for faults (RCX-0571, RCX-0577) where openroad's does not
+export CTS_ARGS := -max_skew 0.15
+export EXTRACT_ARGS := -allow_connection_faults
+
+# the def reader takes lef paths from the def's own folder, so every path is absolute
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(abspath views/phy/pcie_phy.lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+  $(abspath $(FINAL)/pcie_phy.gds)
+
+.PHONY: cts route eco finish gds picture views power signoff-layout signoff-full
+
+cts: $(BACKEND)/4_cts.odb
+route: $(BACKEND)/5_2_route.odb
+eco: $(BACKEND)/6_eco.odb
+finish: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).odb
+power: $(BACKEND)/power/sources.toml
+gds: $(FINAL)/$(DESIGN).gds
+picture: $(FINAL)/$(DESIGN).png
+views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).sdc \
+  $(foreach corner,slow typ fast,$(FINAL)/$(DESIGN)_$(corner).lib $(FINAL)/$(DESIGN)_$(corner).spef)
+
+# one checkpoint per stage, each from the one before
+$(BACKEND)/4_cts.odb: $(FLOW)/3_3_place_dp.def flow/cts.tcl $(BACKEND_TIMING)
+	mkdir -p $(@D)
+	$(LAYPNR) flow/cts.tcl > $(BACKEND)/4_cts.log 2>&1 || (tail -20 $(BACKEND)/4_cts.log; false)
+$(BACKEND)/5_2_route.odb: $(BACKEND)/4_cts.odb flow/route.tcl $(BACKEND_TIMING)
+	$(LAYPNR) flow/route.tcl > $(BACKEND)/5_route.log 2>&1 || (tail -20 $(BACKEND)/5_route.log; false)
+$(BACKEND)/6_eco.odb: $(BACKEND)/5_2_route.odb flow/eco.tcl $(BACKEND_TIMING)
+	$(LAYPNR) flow/eco.tcl > $(BACKEND)/6_eco.log 2>&1 || (tail -20 $(BACKEND)/6_eco.log; false)
+	grep -A18 "^after eco:" $(BACKEND)/6_eco.log
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BACKEND)/6_eco.odb flow/finish.tcl flow/settings.tcl
+	$(LAYPNR) flow/finish.tcl > $(BACKEND)/7_finish.log 2>&1 || (tail -20 $(BACKEND)/7_finish.log; false)
+
+# the layout for sign-off and openroad, read from the def with every view, since openroad cannot read the router's database
+$(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def flow/export.tcl
+	openroad -exit -no_init flow/export.tcl > $(BACKEND)/export.log 2>&1 || (tail -20 $(BACKEND)/export.log; false)
+
+# a vectorless drop with the feeds at the core supply pads, and the feed points for sign-off
+$(BACKEND)/power/sources.toml: $(BACKEND)/6_eco.odb flow/power.tcl
+	$(LAYPNR) flow/power.tcl > $(BACKEND)/power.log 2>&1 || (tail -20 $(BACKEND)/power.log; false)
+	grep "Percentage drop" $(BACKEND)/power.log
+
+# gds: the black-box phy from its abstract, the merge, the seal ring and the fill, streamed anew after every edit
+$(FINAL)/pcie_phy.gds: views/phy/pcie_phy.lef flow/gds/abstract.py
+	mkdir -p $(@D)
+	$(KLAYOUT) -r flow/gds/abstract.py -rd lef=views/phy/pcie_phy.lef -rd macro=pcie_phy -rd layer_map=$(LAYER_MAP) -rd output=$@
+$(BACKEND)/gds/merged.gds: $(FINAL)/$(DESIGN).def $(FINAL)/pcie_phy.gds flow/gds/merge.py
+	mkdir -p $(@D)
+	$(KLAYOUT) -r flow/gds/merge.py -rd design=$(DESIGN) -rd def_file=$< -rd layer_map=$(LAYER_MAP) \
+	  -rd "lefs=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd output=$@
+$(BACKEND)/gds/sealed.gds: $(BACKEND)/gds/merged.gds flow/gds/seal_ring.py
+	$(KLAYOUT_KIT) -r flow/gds/seal_ring.py -rd design=$(DESIGN) -rd input_gds=$< -rd output=$@
+$(FINAL)/$(DESIGN).gds: $(BACKEND)/gds/sealed.gds flow/gds/fill.py
+	$(KLAYOUT) -r flow/gds/fill.py -rd design=$(DESIGN) -rd input_gds=$< -rd output=$@ \
+	  -rd black_boxes=pcie_phy -rd ring_margin=2.0 > $(BACKEND)/gds/fill.log 2>&1 || (tail -20 $(BACKEND)/gds/fill.log; false)
+	grep density $(BACKEND)/gds/fill.log
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BACKEND)/picture.log 2>&1 || (tail -20 $(BACKEND)/picture.log; false)
+
+# hand-off views: the abstract, a timing model and parasitics for each corner, and the constraints as read
+$(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).sdc: $(BACKEND)/6_eco.odb flow/views.tcl $(BACKEND_TIMING)
+	VIEW_CORNER=slow $(LAYPNR) flow/views.tcl > $(BACKEND)/views_abstract.log 2>&1 || (tail -20 $(BACKEND)/views_abstract.log; false)
+$(FINAL)/$(DESIGN)_%.lib $(FINAL)/$(DESIGN)_%.spef: $(BACKEND)/6_eco.odb flow/views.tcl $(BACKEND_TIMING)
+	VIEW_CORNER=$* $(LAYPNR) flow/views.tcl > $(BACKEND)/views_$*.log 2>&1 || (tail -20 $(BACKEND)/views_$*.log; false)
+
+# sign-off on the layout: timing and electrical between layouts, the whole run on a finished gds
+signoff-layout: $(FINAL)/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BACKEND)/signoff-layout
+signoff-full: $(FINAL)/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BACKEND)/signoff

@@ -1,0 +1,87 @@
+CHECKS := $(BUILD)/checks
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_RTL := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/pcie_phy.sv'))")
+
+# the routed layout where there is one, the placed one before that
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/backend/final/siracusa_ppb.v) $(BUILD)/flow/3_3_place_dp.v)
+CHECK_DEF ?= $(firstword $(wildcard $(BUILD)/backend/final/siracusa_ppb.def) $(BUILD)/flow/3_3_place_dp.def)
+CLOCK_DATABASE ?= $(BUILD)/backend/4_cts.odb
+
+.PHONY: checks checks-test scan-check scan-check-test xprop-check xprop-check-test idle-power idle-power-test \
+  clock-report clock-report-test
+
+checks: scan-check xprop-check idle-power clock-report
+checks-test: scan-check-test xprop-check-test idle-power-test clock-report-test
+
+# scan shift through every chain of the netlist
+scan-check: $(CHECK_NETLIST)
+	checks/scan_shift.sh $< $(CHECKS)/scan_shift
+scan-check-test: $(CHECK_NETLIST)
+	checks/scan_shift_test.sh $< $(CHECKS)/scan_shift_test
+
+# four-state simulation of the rtl from reset, with the kit's cell models, the phy model and the link partner
+XPROP_SIM := timeout 900 poppy sim --top xprop_tb -nospecify -DFUNCTIONAL --timescale 1ns/1ps
+XPROP_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+XPROP_BENCH := tb/phy_bench_pkg.sv tb/lp_pkg.sv tb/pcie_phy_model.sv tb/link_partner.sv checks/xprop/xprop_tb.sv
+
+xprop-check:
+	mkdir -p $(CHECKS)/xprop
+	$(XPROP_SIM) $(XPROP_MODELS) $(CHECK_RTL) $(XPROP_BENCH) > $(CHECKS)/xprop/xprop.log 2>&1; status=$$?; \
+	grep -E "^(XPROP|link up)" $(CHECKS)/xprop/xprop.log; \
+	[ $$status -eq 0 ] && grep -q "^XPROP PASS" $(CHECKS)/xprop/xprop.log && ! grep -q "XPROP FAIL" $(CHECKS)/xprop/xprop.log
+
+# the same on a copy of the rtl whose arbiter grant register has lost its reset, which must leave GNT# unknown
+xprop-check-test:
+	rm -rf $(CHECKS)/xprop_test
+	mkdir -p $(CHECKS)/xprop_test/rtl
+	cp $(CHECK_RTL) $(CHECKS)/xprop_test/rtl/
+	sed -i "/^ *grant <= '0;/d" $(CHECKS)/xprop_test/rtl/pci_arbiter.sv
+	! cmp -s rtl/pci_arbiter.sv $(CHECKS)/xprop_test/rtl/pci_arbiter.sv
+	$(XPROP_SIM) $(XPROP_MODELS) $(addprefix $(CHECKS)/xprop_test/,$(CHECK_RTL)) $(XPROP_BENCH) \
+	  > $(CHECKS)/xprop_test/xprop.log 2>&1; \
+	grep -E "^XPROP" $(CHECKS)/xprop_test/xprop.log | sed -n '1p;$$p'; \
+	if grep -q "^XPROP PASS" $(CHECKS)/xprop_test/xprop.log || ! grep -q "^XPROP FAIL pci_gnt_n" $(CHECKS)/xprop_test/xprop.log; then \
+	  echo "xprop check test: failed"; false; \
+	else \
+	  echo "xprop check test: the check failed on the spoiled rtl, as it must"; \
+	fi
+
+# idle against full-load standard-cell power, with activity from the bench on the netlist
+idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
+	checks/idle_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS)/idle_power
+idle-power-test:
+	checks/idle_power_test.sh $(CHECK_DEF) $(CHECKS)/idle_power $(CHECKS)/idle_power_test
+
+# insertion delay and skew of each tree, and the spread of the port registers, at each corner
+define clock_report
+rm -rf $(2) && mkdir -p $(2) && \
+for corner in slow typical fast; do \
+  CLOCK_DATABASE=$(1) CLOCK_CORNER=$$corner laypnr -exit checks/clock_report.tcl > $(2)/$$corner.log 2>&1 \
+    || { grep -E "^Error" $(2)/$$corner.log; exit 1; }; \
+  grep -E "^(CLOCK|PORT) " $(2)/$$corner.log >> $(2)/report.txt; \
+done && \
+cat $(2)/report.txt && \
+test $$(grep -c "^CLOCK " $(2)/report.txt) -eq 6 && \
+test $$(grep -c "^PORT " $(2)/report.txt) -ge 3
+endef
+
+clock-report: $(CLOCK_DATABASE)
+	$(call clock_report,$<,$(CHECKS)/clock_report)
+
+# the report must refuse the placed database, which has no tree yet, and a database that is not there
+clock-report-test:
+	rm -rf $(CHECKS)/clock_report_test
+	mkdir -p $(CHECKS)/clock_report_test
+	! ( $(call clock_report,$(BUILD)/flow/3_3_place_dp.odb,$(CHECKS)/clock_report_test/placed) ) \
+	  > $(CHECKS)/clock_report_test/placed.log 2>&1
+	grep "holds no clock tree" $(CHECKS)/clock_report_test/placed.log
+	! ( $(call clock_report,$(CHECKS)/clock_report_test/missing.odb,$(CHECKS)/clock_report_test/missing) ) \
+	  > $(CHECKS)/clock_report_test/missing.log 2>&1
+	grep "^Error" $(CHECKS)/clock_report_test/missing.log
+	@echo "clock report test: the report failed on the placed and the missing database, as it must"
