@@ -1,0 +1,67 @@
+#!/bin/bash
+# usage: checks/idle_power.sh NETLIST DEF FOLDER [SPEF]
+set -euo pipefail
+netlist=$1
+def=$2
+work=$3
+spef=${4:-}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$work"
+
+for input in "$netlist" "$def" ${spef:+"$spef"}; do
+  if [ ! -s "$input" ]; then
+    echo "POWER FAIL no file at $input"
+    exit 1
+  fi
+done
+
+# bench on the netlist, built again only when a source is newer than the simulator
+bench="rtl/ppb_pkg.sv tb/phy_bench_pkg.sv tb/lp_pkg.sv tb/pci_bench_pkg.sv model/ppb_model.sv tb/pcie_phy_model.sv
+  tb/link_partner.sv tb/pci_bus_master.sv tb/pci_memory_target.sv tb/pci_io_device.sv tb/pci_monitor.sv
+  tb/siracusa_ppb_tb.sv checks/idle_power_trace.sv"
+models="checks/scan_shift/sg13g2_slgcp_1.v $kit/sg13g2_io/verilog/sg13g2_io.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+simulator=$work/obj/bench
+if [ ! -x "$simulator" ] || [ -n "$(find "$netlist" $bench $models -newer "$simulator")" ]; then
+  yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
+  rm -rf "$work/obj"
+
+  # The output is split into small files to shorten the compile of the flat netlist. Input pads have an inout pin in
+  # the kit's models, which the netlist ties to an input port.
+  verilator --binary --timing --timescale 1ns/1ps -j 4 --trace-saif --trace-underscore \
+    --output-split 3000 --output-split-cfuncs 300 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ASSIGNIN -DFUNCTIONAL \
+    --x-initial unique --x-assign unique -O1 --Mdir "$work/obj" --top-module idle_power_trace -o bench \
+    "$work/cells.v" $models "$netlist" $bench > "$work/build.log" 2>&1 || {
+    grep -A3 "%Error" "$work/build.log" | head -20
+    echo "POWER FAIL the bench does not build on $netlist"
+    exit 1
+  }
+fi
+
+# both runs, each with activity from link up to its end
+for run in idle workload; do
+  rm -f "$work/$run.saif"
+  timeout 3600 "$simulator" +test=$run +activity="$work/$run.saif" +verilator+rand+reset+2 > "$work/$run.log" 2>&1 || true
+  if ! tail -1 "$work/$run.log" | grep -q "^BENCH PASS" || grep -q "BENCH FAIL" "$work/$run.log"; then
+    tail -5 "$work/$run.log"
+    echo "POWER FAIL the $run run does not pass on the netlist"
+    exit 1
+  fi
+  if [ ! -s "$work/$run.saif" ]; then
+    echo "POWER FAIL the $run run wrote no activity"
+    exit 1
+  fi
+done
+
+# standard-cell power of each run
+for run in idle workload; do
+  POWER_DEF=$def POWER_ACTIVITY=$work/$run.saif POWER_SCOPE=idle_power_trace/bench/dut POWER_SPEF=$spef \
+    timeout 1800 openroad -no_init -exit checks/idle_power.tcl > "$work/$run.power.log" 2>&1 || {
+    grep -E "Error|ERROR" "$work/$run.power.log" | head -5
+    echo "POWER FAIL no power report for the $run run"
+    exit 1
+  }
+done
+checks/idle_power_compare.sh "$work"

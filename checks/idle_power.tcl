@@ -1,0 +1,71 @@
+set def $::env(POWER_DEF)
+set activity $::env(POWER_ACTIVITY)
+set scope $::env(POWER_SCOPE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# views at the typical corner
+read_lef $platform/lef/sg13g2_tech.lef
+foreach lef [list \
+  $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/sg13g2_io.lef \
+  $platform/lef/bondpad_70x70.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  views/phy/pcie_phy.lef] {
+  read_lef $lef
+}
+foreach lib [list \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  views/phy/pcie_phy_typ_1p20V_25C.lib] {
+  read_liberty $lib
+}
+read_def $def
+read_sdc constraints/func.sdc
+
+# wires from the flow's parasitics where it wrote them, estimated from placement before that
+source $platform/setRC.tcl
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  puts "wires: $::env(POWER_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "wires: estimated from placement"
+}
+
+# share of pins with activity from the bench, the rest being defaults
+read_saif -scope $scope $activity
+with_output_to_variable annotation { report_activity_annotation }
+set pins 0
+set unannotated 0
+foreach line [split $annotation \n] {
+  if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+    incr pins $count
+    if {$source eq "unannotated"} {
+      set unannotated $count
+    }
+  }
+}
+if {$pins == 0} {
+  error "idle power: unreadable activity annotation\n$annotation"
+}
+puts $annotation
+puts [format "POWER annotated_pct %.1f" [expr {100.0 * ($pins - $unannotated) / $pins}]]
+
+report_power
+
+# standard cells are every group but macros and pads
+set groups {total sequential combinational clock macro pad}
+foreach group $groups {values} [lmap {internal switching leakage total} [sta::design_power [sta::cmd_scene]] {
+  list $internal $switching $leakage $total
+}] {
+  set power($group) [lindex $values 3]
+}
+set cells [expr {$power(sequential) + $power(combinational) + $power(clock)}]
+puts [format "POWER standard_cells_mw %.4f" [expr {$cells * 1e3}]]
+foreach group $groups {
+  puts [format "POWER %s_mw %.4f" $group [expr {$power($group) * 1e3}]]
+}

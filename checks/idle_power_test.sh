@@ -1,0 +1,39 @@
+#!/bin/bash
+# usage: checks/idle_power_test.sh DEF POWER_FOLDER FOLDER
+# gives the idle power check two bad inputs from the runs in POWER_FOLDER and expects it to fail on each
+set -uo pipefail
+def=$1
+runs=$2
+work=$3
+rm -rf "$work"
+mkdir -p "$work/swapped" "$work/foreign"
+missed=0
+
+# the full-load run in place of the idle one
+for run in idle workload; do
+  cp "$runs/workload.log" "$work/swapped/$run.log"
+  cp "$runs/workload.power.log" "$work/swapped/$run.power.log"
+done
+checks/idle_power_compare.sh "$work/swapped" > "$work/swapped.log" 2>&1
+if [ $? -eq 0 ] || ! grep -q "POWER FAIL idle standard-cell power" "$work/swapped.log"; then
+  echo "idle power check missed the swapped runs"
+  missed=1
+fi
+grep "POWER FAIL" "$work/swapped.log"
+
+# idle activity read into the wrong scope, so that it reaches no pin of the layout
+cp "$runs/idle.log" "$runs/workload.log" "$runs/workload.power.log" "$work/foreign/"
+POWER_DEF=$def POWER_ACTIVITY=$runs/idle.saif POWER_SCOPE=idle_power_trace/bench/lp \
+  openroad -no_init -exit checks/idle_power.tcl > "$work/foreign/idle.power.log" 2>&1
+checks/idle_power_compare.sh "$work/foreign" > "$work/foreign.log" 2>&1
+if [ $? -eq 0 ] || ! grep -q "POWER FAIL the idle activity reaches only" "$work/foreign.log"; then
+  echo "idle power check missed the activity of the wrong scope"
+  missed=1
+fi
+grep "POWER FAIL" "$work/foreign.log"
+
+if [ $missed -ne 0 ]; then
+  echo "idle power check test: failed"
+  exit 1
+fi
+echo "idle power check test: the check failed on each bad input, as it must"

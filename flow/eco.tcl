@@ -1,0 +1,27 @@
+source flow/settings.tcl
+set_thread_count $threads
+read_db build/backend/5_2_route.odb
+set ::clock_tree_built 1
+source flow/scenes.tcl
+set build build/backend
+
+# extracted timing of the route
+extract_for_timing $build/5_2_route.spef
+report_stage "routed"
+
+# repair on the extracted wires, then route the touched nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $build/6_eco_drc.rpt
+check_antennas
+global_connect
+
+# saved ahead of extraction, which drops the router's patches
+write_db $build/6_eco.odb
+extract_for_timing $build/6_eco.spef
+report_stage "after eco"
