@@ -5,6 +5,7 @@ module dt_queue
   input  logic                         core_rst_n,
   input  logic                         core_perst_n,
   input  logic                         pci_in_reset_core,
+  input  logic                         scan_en,
 
   input  logic                         lk_req_toggle,
   input  logic                         lk_op,
@@ -116,21 +117,39 @@ module dt_queue
   logic [1:0] lookup_master;
   logic [2:0] lookup_entry;
 
+  logic lookup_capture;
+  logic lookup_clk;
+
+  assign lookup_capture = !lookup_pending && request_sync != request_seen;
+
   always_ff @(posedge pclk or negedge core_perst_n) begin
     if (!core_perst_n) begin
       request_seen <= 1'b0;
       lookup_pending <= 1'b0;
+    end else if (lookup_pending) begin
+      lookup_pending <= 1'b0;
+    end else if (lookup_capture) begin
+      request_seen <= request_sync;
+      lookup_pending <= 1'b1;
+    end
+  end
+
+  clock_gate u_lookup_gate (
+    .clk     (pclk),
+    .en      (lookup_capture),
+    .test_en (scan_en),
+    .gclk    (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge core_perst_n) begin
+    if (!core_perst_n) begin
       lookup_op <= 1'b0;
       lookup_addr <= '0;
       lookup_cmd <= '0;
       lookup_be <= '0;
       lookup_master <= '0;
       lookup_entry <= '0;
-    end else if (lookup_pending) begin
-      lookup_pending <= 1'b0;
-    end else if (request_sync != request_seen) begin
-      request_seen <= request_sync;
-      lookup_pending <= 1'b1;
+    end else begin
       lookup_op <= lk_op;
       lookup_addr <= lk_addr;
       lookup_cmd <= lk_cmd;
@@ -263,15 +282,44 @@ module dt_queue
   logic [DT_ENTRIES-1:0] timeout_fire;
 
   for (genvar e = 0; e < DT_ENTRIES; e++) begin : g_entry
+    logic request_clk;
+    logic [1:0] request_master;
+    logic [31:2] request_addr;
+    logic [3:0] request_cmd;
+    logic [3:0] request_be;
+
+    // entry_alloc is raised only for a free entry
+    clock_gate u_request_gate (
+      .clk     (pclk),
+      .en      (entry_alloc[e]),
+      .test_en (scan_en),
+      .gclk    (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        request_master <= '0;
+        request_addr <= '0;
+        request_cmd <= '0;
+        request_be <= '0;
+      end else begin
+        request_master <= lookup_master;
+        request_addr <= lookup_addr;
+        request_cmd <= lookup_cmd;
+        request_be <= lookup_be;
+      end
+    end
+
+    assign master[e] = request_master;
+    assign entry_addr[e] = request_addr;
+    assign entry_cmd[e] = request_cmd;
+    assign entry_be[e] = request_be;
+
     always_ff @(posedge pclk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         state[e] <= ENTRY_FREE;
         orphan[e] <= 1'b0;
-        master[e] <= '0;
         timer[e] <= '0;
-        entry_addr[e] <= '0;
-        entry_cmd[e] <= '0;
-        entry_be[e] <= '0;
         discard_fire[e] <= 1'b0;
         timeout_fire[e] <= 1'b0;
       end else begin
@@ -283,10 +331,6 @@ module dt_queue
               state[e] <= ENTRY_WAIT;
               orphan[e] <= 1'b0;
               timer[e] <= '0;
-              master[e] <= lookup_master;
-              entry_addr[e] <= lookup_addr;
-              entry_cmd[e] <= lookup_cmd;
-              entry_be[e] <= lookup_be;
             end
           end
 

@@ -484,6 +484,7 @@ module ppb_core (
   tl_rx u_tl_rx (
     .clk               (pclk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .rx_tlp_valid      (rx_tlp_valid),
     .rx_tlp_sop        (rx_tlp_sop),
     .rx_tlp_data       (rx_tlp_data),
@@ -570,6 +571,7 @@ module ppb_core (
   tl_tx u_tl_tx (
     .clk               (pclk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .tx_tlp_valid      (tx_tlp_valid),
     .tx_tlp_sop        (tx_tlp_sop),
     .tx_tlp_eop        (tx_tlp_eop),
@@ -729,6 +731,7 @@ module ppb_core (
     .r_perst_n          (pci_perst_n),
     .w_partner_in_reset (pci_in_reset_core),
     .r_partner_in_reset (core_in_reset_pci),
+    .scan_en            (scan_en),
     .wr_start           (pwd_wr_start),
     .wr_addr            (pwd_wr_addr),
     .wr_first_be        (pwd_wr_first_be),
@@ -781,6 +784,7 @@ module ppb_core (
     .r_perst_n          (core_perst_n),
     .w_partner_in_reset (core_in_reset_pci),
     .r_partner_in_reset (pci_in_reset_core),
+    .scan_en            (scan_en),
     .wr_start           (pwu_wr_start),
     .wr_addr            (pwu_wr_addr),
     .wr_first_be        (pwu_wr_first_be),
@@ -920,6 +924,7 @@ module ppb_core (
     .core_rst_n        (core_rst_n),
     .core_perst_n      (core_perst_n),
     .pci_in_reset_core (pci_in_reset_core),
+    .scan_en           (scan_en),
     .lk_req_toggle     (lk_req_toggle),
     .lk_op             (lk_op),
     .lk_addr           (lk_addr),
@@ -948,6 +953,7 @@ module ppb_core (
   prefetch u_prefetch (
     .pclk           (pclk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .entry_alloc    (entry_alloc),
     .entry_waiting  (entry_waiting),
     .entry_addr     (entry_addr),

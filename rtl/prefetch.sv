@@ -3,6 +3,7 @@ module prefetch
 (
   input  logic                         pclk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [DT_ENTRIES-1:0]        entry_alloc,
   input  logic [DT_ENTRIES-1:0]        entry_waiting,
@@ -98,22 +99,37 @@ module prefetch
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       pfr_valid <= 1'b0;
+    end else if (issue_load) begin
+      pfr_valid <= 1'b1;
+    end else if (pfr_ready) begin
+      pfr_valid <= 1'b0;
+    end
+  end
+
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (pclk),
+    .en      (issue_load),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pfr_addr <= '0;
       pfr_len_dw <= '0;
       pfr_first_be <= '0;
       pfr_last_be <= '0;
       pfr_tag <= '0;
       pfr_entry <= '0;
-    end else if (issue_load) begin
-      pfr_valid <= 1'b1;
+    end else begin
       pfr_addr <= entry_addr[issue_index];
       pfr_len_dw <= issue_length;
       pfr_first_be <= issue_line ? 4'hf : entry_be[issue_index];
       pfr_last_be <= issue_length == 7'd1 ? 4'h0 : 4'hf;
       pfr_tag <= {3'b000, generation[issue_index], issue_index};
       pfr_entry <= issue_index;
-    end else if (pfr_ready) begin
-      pfr_valid <= 1'b0;
     end
   end
 
@@ -238,6 +254,38 @@ module prefetch
       end
     end
 
+    logic piece_clk;
+    logic [6:0] received_dw;
+    logic [6:0] end_dw [PIECES];
+    logic [3:0] record [PIECES];
+
+    clock_gate u_piece_gate (
+      .clk     (pclk),
+      .en      (entry_alloc[e] || commit_here),
+      .test_en (scan_en),
+      .gclk    (piece_clk)
+    );
+
+    always_ff @(posedge piece_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        received_dw <= '0;
+        for (int p = 0; p < PIECES; p++) begin
+          end_dw[p] <= '0;
+          record[p] <= '0;
+        end
+      end else if (entry_alloc[e]) begin
+        received_dw <= '0;
+      end else begin
+        received_dw <= offset_after;
+        end_dw[piece_slot] <= offset_after;
+        record[piece_slot] <= pwd_wr_count;
+      end
+    end
+
+    assign received[e] = received_dw;
+    assign piece_end[e] = end_dw;
+    assign piece_record[e] = record;
+
     always_ff @(posedge pclk or negedge rst_n) begin
       if (!rst_n) begin
         issue_pending[e] <= 1'b0;
@@ -245,20 +293,14 @@ module prefetch
         entry_done[e] <= 1'b0;
         entry_error[e] <= 1'b0;
         generation[e] <= '0;
-        received[e] <= '0;
         piece_used[e] <= '0;
         piece_drained[e] <= '0;
-        for (int p = 0; p < PIECES; p++) begin
-          piece_end[e][p] <= '0;
-          piece_record[e][p] <= '0;
-        end
       end else if (entry_alloc[e]) begin
         issue_pending[e] <= 1'b1;
         entry_issued[e] <= 1'b0;
         entry_done[e] <= 1'b0;
         entry_error[e] <= 1'b0;
         generation[e] <= generation[e] + 1'b1;
-        received[e] <= '0;
         piece_used[e] <= '0;
         piece_drained[e] <= '0;
       end else begin
@@ -280,10 +322,7 @@ module prefetch
         end
 
         if (commit_here) begin
-          received[e] <= offset_after;
           piece_used[e][piece_slot] <= 1'b1;
-          piece_end[e][piece_slot] <= offset_after;
-          piece_record[e][piece_slot] <= pwd_wr_count;
           piece_drained[e][piece_slot] <= record_drained(pwd_wr_count, pwd_rd_count);
           if (offset_after >= request_length(entry_addr[e][7:2], entry_cmd[e])) begin
             entry_done[e] <= 1'b1;

@@ -9,6 +9,7 @@ module pw_buffer #(
   input  logic        r_perst_n,
   input  logic        w_partner_in_reset,
   input  logic        r_partner_in_reset,
+  input  logic        scan_en,
 
   input  logic        wr_start,
   input  logic [31:2] wr_addr,
@@ -216,27 +217,51 @@ module pw_buffer #(
   logic [3:0] header_first_be [ENTRIES];
   logic [3:0] header_last_be [ENTRIES];
   logic [6:0] header_len [ENTRIES];
+  logic header_start;
 
-  always_ff @(posedge wclk or negedge w_perst_n) begin
-    if (!w_perst_n) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        header_addr[i] <= '0;
-        header_first_be[i] <= '0;
-        header_last_be[i] <= '0;
-        header_len[i] <= '0;
-      end
-    end else begin
-      if (wr_start && !doomed_now) begin
-        header_addr[slot_now] <= wr_addr;
-        header_first_be[slot_now] <= wr_first_be;
-      end
+  assign header_start = wr_start && !doomed_now;
 
-      // the pci target knows the last byte enables only when the burst ends
-      if (commit_now) begin
-        header_last_be[slot_now] <= wr_last_be;
-        header_len[slot_now] <= count_after;
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_header
+    logic header_write;
+    logic header_clk;
+    logic [31:2] addr;
+    logic [3:0] first_be;
+    logic [3:0] last_be;
+    logic [6:0] length;
+
+    assign header_write = slot_now == 3'(i) && (header_start || commit_now);
+
+    clock_gate u_header_gate (
+      .clk     (wclk),
+      .en      (header_write),
+      .test_en (scan_en),
+      .gclk    (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge w_perst_n) begin
+      if (!w_perst_n) begin
+        addr <= '0;
+        first_be <= '0;
+        last_be <= '0;
+        length <= '0;
+      end else begin
+        if (header_start) begin
+          addr <= wr_addr;
+          first_be <= wr_first_be;
+        end
+
+        // the pci target knows the last byte enables only when the burst ends
+        if (commit_now) begin
+          last_be <= wr_last_be;
+          length <= count_after;
+        end
       end
     end
+
+    assign header_addr[i] = addr;
+    assign header_first_be[i] = first_be;
+    assign header_last_be[i] = last_be;
+    assign header_len[i] = length;
   end
 
   // data write
@@ -449,7 +474,16 @@ module pw_buffer #(
   assign keep_head = head_loaded && (rd_open || stream_started || pop) && !rd_done;
   assign flush = head_loaded && !keep_head;
 
-  always_ff @(posedge rclk or negedge r_rst_n) begin
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk     (rclk),
+    .en      (load_head || flush),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge r_rst_n) begin
     if (!r_rst_n) begin
       head_loaded <= 1'b0;
       rd_addr <= '0;
@@ -462,7 +496,7 @@ module pw_buffer #(
       rd_first_be <= header_first_be[read_pointer[2:0]];
       rd_last_be <= header_last_be[read_pointer[2:0]];
       rd_len_dw <= header_len[read_pointer[2:0]];
-    end else if (flush) begin
+    end else begin
       head_loaded <= 1'b0;
     end
   end
@@ -545,10 +579,22 @@ module pw_buffer #(
     end
   end
 
-  always_ff @(posedge rclk) begin
-    if (push) begin
-      skid[skid_write] <= stage2_macro ? dout1_q : dout0_q;
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    logic skid_clk;
+    logic [31:0] word;
+
+    clock_gate u_skid_gate (
+      .clk     (rclk),
+      .en      (push && skid_write == 2'(i)),
+      .test_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      word <= stage2_macro ? dout1_q : dout0_q;
     end
+
+    assign skid[i] = word;
   end
 
   assign rd_data_valid = skid_count != '0;

@@ -4,6 +4,7 @@ module tl_rx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // received tlps from the data link layer
   input  logic        rx_tlp_valid,
@@ -156,25 +157,37 @@ module tl_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dw_count <= 11'd0;
-      hdr0 <= 24'd0;
-      hdr1 <= 32'd0;
-      hdr2 <= 32'd0;
-      hdr3 <= 30'd0;
       decode_now <= 1'b0;
     end else begin
       if (in_valid && cur_index != 11'h7ff) begin
         dw_count <= cur_index + 11'd1;
       end
-      if (in_valid) begin
-        case (cur_index)
-          11'd0: hdr0 <= {in_data[30:24], in_data[22:20], in_data[15:12], in_data[9:0]};
-          11'd1: hdr1 <= in_data;
-          11'd2: hdr2 <= in_data;
-          11'd3: hdr3 <= in_data[31:2];
-          default: ;
-        endcase
-      end
       decode_now <= hdr_last;
+    end
+  end
+
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk     (clk),
+    .en      (in_valid && cur_index < 11'd4),
+    .test_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr0 <= 24'd0;
+      hdr1 <= 32'd0;
+      hdr2 <= 32'd0;
+      hdr3 <= 30'd0;
+    end else begin
+      case (cur_index[1:0])
+        2'd0: hdr0 <= {in_data[30:24], in_data[22:20], in_data[15:12], in_data[9:0]};
+        2'd1: hdr1 <= in_data;
+        2'd2: hdr2 <= in_data;
+        default: hdr3 <= in_data[31:2];
+      endcase
     end
   end
 
@@ -434,6 +447,27 @@ module tl_rx
     if (!rst_n) begin
       rt_valid <= 1'b0;
       rt_start <= 1'b0;
+    end else begin
+      rt_start <= decode_now;
+      if (in_sop || end_valid) begin
+        rt_valid <= 1'b0;
+      end else if (decode_now) begin
+        rt_valid <= 1'b1;
+      end
+    end
+  end
+
+  logic route_clk;
+
+  clock_gate u_route_gate (
+    .clk     (clk),
+    .en      (decode_now),
+    .test_en (scan_en),
+    .gclk    (route_clk)
+  );
+
+  always_ff @(posedge route_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rt_action <= ACT_DROP;
       rt_class <= CLASS_NONE;
       rt_malformed <= 1'b0;
@@ -456,35 +490,27 @@ module tl_rx
       pfc_lower_addr <= 7'd0;
       pfc_len_dw <= 10'd0;
     end else begin
-      rt_start <= decode_now;
-      if (in_sop || end_valid) begin
-        rt_valid <= 1'b0;
-      end else if (decode_now) begin
-        rt_valid <= 1'b1;
-      end
-      if (decode_now) begin
-        rt_action <= d_action;
-        rt_class <= d_class;
-        rt_malformed <= d_malformed;
-        rt_ur_posted <= d_ur_posted;
-        rt_ur_np <= d_ur_np;
-        rt_poisoned <= d_poisoned;
-        rt_ucpl <= d_ucpl;
-        rt_pme <= d_pme;
-        rt_has_data <= h_fmt[1];
-        rt_pd_credits <= d_pd_credits;
-        np_w0 <= {8'd0, d_np_kind, h_fmt[1], d_cmd, h_first_be, h_last_be, h_length[8:0]};
-        np_w1 <= d_pci_addr;
-        np_hdr <= np_header;
-        pwd_wr_addr <= h_address;
-        pwd_wr_first_be <= h_first_be;
-        pwd_wr_last_be <= (h_length == 11'd1) ? h_first_be : h_last_be;
-        pfc_tag <= hdr2[15:8];
-        pfc_status <= (h_ep && h_fmt[1]) ? CPL_CA : hdr1[15:13];
-        pfc_byte_count <= hdr1[11:0];
-        pfc_lower_addr <= hdr2[6:0];
-        pfc_len_dw <= h_pay_len[9:0];
-      end
+      rt_action <= d_action;
+      rt_class <= d_class;
+      rt_malformed <= d_malformed;
+      rt_ur_posted <= d_ur_posted;
+      rt_ur_np <= d_ur_np;
+      rt_poisoned <= d_poisoned;
+      rt_ucpl <= d_ucpl;
+      rt_pme <= d_pme;
+      rt_has_data <= h_fmt[1];
+      rt_pd_credits <= d_pd_credits;
+      np_w0 <= {8'd0, d_np_kind, h_fmt[1], d_cmd, h_first_be, h_last_be, h_length[8:0]};
+      np_w1 <= d_pci_addr;
+      np_hdr <= np_header;
+      pwd_wr_addr <= h_address;
+      pwd_wr_first_be <= h_first_be;
+      pwd_wr_last_be <= (h_length == 11'd1) ? h_first_be : h_last_be;
+      pfc_tag <= hdr2[15:8];
+      pfc_status <= (h_ep && h_fmt[1]) ? CPL_CA : hdr1[15:13];
+      pfc_byte_count <= hdr1[11:0];
+      pfc_lower_addr <= hdr2[6:0];
+      pfc_len_dw <= h_pay_len[9:0];
     end
   end
 
@@ -594,16 +620,29 @@ module tl_rx
     endcase
   end
 
+  logic np_data_clk;
+
+  clock_gate u_np_data_gate (
+    .clk     (clk),
+    .en      (pay_valid && rt_action == ACT_NP),
+    .test_en (scan_en),
+    .gclk    (np_data_clk)
+  );
+
+  always_ff @(posedge np_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      np_w4 <= 32'd0;
+    end else begin
+      np_w4 <= pay_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_busy <= 1'b0;
       store_word <= 3'd0;
       store_record <= 4'd0;
-      np_w4 <= 32'd0;
     end else begin
-      if (pay_valid && rt_action == ACT_NP) begin
-        np_w4 <= pay_data;
-      end
       if (store_start) begin
         store_busy <= 1'b1;
         store_word <= 3'd0;
@@ -649,10 +688,6 @@ module tl_rx
       fetch_active <= 1'b0;
       fetch_next <= 3'd0;
       head_loaded <= 1'b0;
-      head_w0 <= 24'd0;
-      head_w1 <= 32'd0;
-      head_hdr <= 64'd0;
-      head_w4 <= 32'd0;
     end else begin
       if (!fetch_active && !head_loaded && !rxb_empty) begin
         fetch_active <= 1'b1;
@@ -660,22 +695,39 @@ module tl_rx
       end else if (fetch_valid && fetch_ready) begin
         fetch_next <= fetch_next + 3'd1;
       end
-      if (fetch_data_valid) begin
-        case (fetch_data_word)
-          3'd0: head_w0 <= fetch_data[23:0];
-          3'd1: head_w1 <= fetch_data;
-          3'd2: head_hdr[63:32] <= fetch_data;
-          3'd3: head_hdr[31:0] <= fetch_data;
-          default: head_w4 <= fetch_data;
-        endcase
-        if (fetch_data_word == 3'd4) begin
-          fetch_active <= 1'b0;
-          head_loaded <= 1'b1;
-        end
+      if (fetch_data_valid && fetch_data_word == 3'd4) begin
+        fetch_active <= 1'b0;
+        head_loaded <= 1'b1;
       end
       if (release_slot) begin
         head_loaded <= 1'b0;
       end
+    end
+  end
+
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (fetch_data_valid),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_w0 <= 24'd0;
+      head_w1 <= 32'd0;
+      head_hdr <= 64'd0;
+      head_w4 <= 32'd0;
+    end else begin
+      case (fetch_data_word)
+        3'd0: head_w0 <= fetch_data[23:0];
+        3'd1: head_w1 <= fetch_data;
+        3'd2: head_hdr[63:32] <= fetch_data;
+        3'd3: head_hdr[31:0] <= fetch_data;
+        default: head_w4 <= fetch_data;
+      endcase
     end
   end
 
@@ -753,19 +805,34 @@ module tl_rx
     if (!rst_n) begin
       cfg_step <= 1'b0;
       lcpl_valid <= 1'b0;
-      lcpl_hdr <= 64'd0;
-      lcpl_status <= CPL_SC;
-      lcpl_data <= 32'd0;
     end else begin
       cfg_step <= cfg_req;
       if (local_load) begin
         lcpl_valid <= 1'b1;
-        lcpl_hdr <= head_hdr;
-        lcpl_status <= local_status;
-        lcpl_data <= cfg_rdata;
       end else if (lcpl_ready) begin
         lcpl_valid <= 1'b0;
       end
+    end
+  end
+
+  logic local_clk;
+
+  clock_gate u_local_gate (
+    .clk     (clk),
+    .en      (local_load),
+    .test_en (scan_en),
+    .gclk    (local_clk)
+  );
+
+  always_ff @(posedge local_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lcpl_hdr <= 64'd0;
+      lcpl_status <= CPL_SC;
+      lcpl_data <= 32'd0;
+    end else begin
+      lcpl_hdr <= head_hdr;
+      lcpl_status <= local_status;
+      lcpl_data <= cfg_rdata;
     end
   end
 

@@ -3,6 +3,7 @@ module tl_tx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // tlps to the data link layer
   output logic        tx_tlp_valid,
@@ -307,6 +308,7 @@ module tl_tx
   logic pick_dc;
   logic pick_pf;
   logic build_pw;
+  logic build_any;
   logic build_msg;
   logic build_local;
   logic build_dc;
@@ -346,6 +348,7 @@ module tl_tx
   assign build_local = pick_local;
   assign build_dc = pick_dc;
   assign build_pf = pick_pf;
+  assign build_any = build_pw || build_msg || build_local || build_dc || build_pf;
 
   assign lcpl_ready = build_local;
   assign pfr_ready = build_pf;
@@ -452,22 +455,11 @@ module tl_tx
     if (!rst_n) begin
       sending <= 1'b0;
       settle <= 3'd0;
-      h0 <= 32'd0;
-      h1 <= 32'd0;
-      h2 <= 32'd0;
-      four_dw <= 1'b0;
       position <= 7'd0;
-      total_dw <= 7'd0;
-      source <= SRC_NONE;
-      finish_entry <= 1'b0;
-      finish_dc <= 1'b0;
-      local_word <= 32'd0;
       held_valid <= 1'b0;
-      held_word <= 32'd0;
       tx_tlp_valid <= 1'b0;
       tx_tlp_sop <= 1'b0;
       tx_tlp_eop <= 1'b0;
-      tx_tlp_data <= 32'd0;
       pwu_rd_done <= 1'b0;
       dcpl_done <= 1'b0;
       ca_sent_evt <= 1'b0;
@@ -483,26 +475,10 @@ module tl_tx
         settle <= settle - 3'd1;
       end
 
-      if (build_pw || build_msg || build_local || build_dc || build_pf) begin
+      if (build_any) begin
         sending <= 1'b1;
-        h0 <= next_h0;
-        h1 <= next_h1;
-        h2 <= next_h2;
-        four_dw <= build_msg;
         position <= 7'd0;
-        total_dw <= (build_msg ? 7'd4 : 7'd3) + next_pay;
-        finish_entry <= build_pw && pw_last;
-        finish_dc <= build_dc && (dc_last || !dc_has_data);
-        local_word <= lcpl_data;
         held_valid <= build_pw;
-        held_word <= pwu_rd_data;
-        if (build_pw) begin
-          source <= SRC_PWU;
-        end else if (build_dc) begin
-          source <= SRC_RC;
-        end else begin
-          source <= SRC_LOCAL;
-        end
       end
 
       if (load && !at_header) begin
@@ -514,13 +490,6 @@ module tl_tx
         tx_tlp_sop <= (position == 7'd0);
         tx_tlp_eop <= last_word;
         position <= position + 7'd1;
-        case (position)
-          7'd0: tx_tlp_data <= h0;
-          7'd1: tx_tlp_data <= h1;
-          7'd2: tx_tlp_data <= h2;
-          7'd3: tx_tlp_data <= four_dw ? 32'd0 : byte_swap(payload_word);
-          default: tx_tlp_data <= byte_swap(payload_word);
-        endcase
         if (last_word) begin
           sending <= 1'b0;
           pwu_rd_done <= finish_entry;
@@ -529,6 +498,70 @@ module tl_tx
       end else if (tx_tlp_ready) begin
         tx_tlp_valid <= 1'b0;
       end
+    end
+  end
+
+  logic build_clk;
+
+  clock_gate u_build_gate (
+    .clk     (clk),
+    .en      (build_any),
+    .test_en (scan_en),
+    .gclk    (build_clk)
+  );
+
+  always_ff @(posedge build_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h0 <= 32'd0;
+      h1 <= 32'd0;
+      h2 <= 32'd0;
+      four_dw <= 1'b0;
+      total_dw <= 7'd0;
+      source <= SRC_NONE;
+      finish_entry <= 1'b0;
+      finish_dc <= 1'b0;
+      local_word <= 32'd0;
+      held_word <= 32'd0;
+    end else begin
+      h0 <= next_h0;
+      h1 <= next_h1;
+      h2 <= next_h2;
+      four_dw <= build_msg;
+      total_dw <= (build_msg ? 7'd4 : 7'd3) + next_pay;
+      finish_entry <= build_pw && pw_last;
+      finish_dc <= build_dc && (dc_last || !dc_has_data);
+      local_word <= lcpl_data;
+      held_word <= pwu_rd_data;
+      if (build_pw) begin
+        source <= SRC_PWU;
+      end else if (build_dc) begin
+        source <= SRC_RC;
+      end else begin
+        source <= SRC_LOCAL;
+      end
+    end
+  end
+
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (load),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_tlp_data <= 32'd0;
+    end else begin
+      case (position)
+        7'd0: tx_tlp_data <= h0;
+        7'd1: tx_tlp_data <= h1;
+        7'd2: tx_tlp_data <= h2;
+        7'd3: tx_tlp_data <= four_dw ? 32'd0 : byte_swap(payload_word);
+        default: tx_tlp_data <= byte_swap(payload_word);
+      endcase
     end
   end
 
@@ -601,9 +634,6 @@ module tl_tx
       rcq_head <= 2'd0;
       rcq_tail <= 2'd0;
       rcq_count <= 3'd0;
-      for (int i = 0; i < 4; i++) begin
-        rcq[i] <= 32'd0;
-      end
     end else begin
       rc_pipe1 <= rc_rd_en;
       rc_pipe2 <= rc_pipe1;
@@ -613,7 +643,6 @@ module tl_tx
         rc_fetch <= rc_fetch + 9'd1;
       end
       if (rc_pipe2) begin
-        rcq[rcq_tail] <= rc_rd_data;
         rcq_tail <= rcq_tail + 2'd1;
       end
       if (rcq_pop) begin
@@ -621,6 +650,28 @@ module tl_tx
       end
       rcq_count <= rcq_count + {2'd0, rc_pipe2} - {2'd0, rcq_pop};
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_rcq
+    logic rcq_clk;
+    logic [31:0] word;
+
+    clock_gate u_rcq_gate (
+      .clk     (clk),
+      .en      (rc_pipe2 && rcq_tail == 2'(i)),
+      .test_en (scan_en),
+      .gclk    (rcq_clk)
+    );
+
+    always_ff @(posedge rcq_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= 32'd0;
+      end else begin
+        word <= rc_rd_data;
+      end
+    end
+
+    assign rcq[i] = word;
   end
 
   // credits consumed
