@@ -107,6 +107,17 @@ package ppb_model;
       return master_enable && !in_memory && !in_prefetch;
     endfunction
 
+    // a type 1 request for the secondary bus becomes a type 0 cycle, and one beyond the bridge's buses is refused
+    function logic [2:0] type1_status(input logic [7:0] bus, input logic device_present);
+      if (bus < secondary_bus || bus > subordinate_bus) begin
+        return STATUS_UR;
+      end
+      if (bus == secondary_bus && !device_present) begin
+        return STATUS_UR;
+      end
+      return STATUS_SC;
+    endfunction
+
     function logic target_present(input logic [31:0] address);
       foreach (targets[index]) begin
         if (address >= targets[index].base && address <= targets[index].limit) begin
@@ -217,17 +228,23 @@ package ppb_model;
 
     function void check_delivery(input transaction_t delivery, input tlp_record sent[$], input tlp_record received[$],
                                  input transaction_t bus[$]);
-      tlp_record request;
       tlp_record piece;
 
-      request = covering_request(received, delivery.address, delivery.start_time);
-      if (request == null) begin
-        bench_error($sformatf("read data at %h delivered without a read request on the link", delivery.address));
-        return;
+      // the newest request whose completion had brought the data by then
+      piece = null;
+      for (int index = received.size() - 1; index >= 0 && piece == null; index--) begin
+        if (received[index].kind == "MRd" && received[index].arrival < delivery.start_time &&
+            delivery.address >= {received[index].address[31:2], 2'b00} &&
+            delivery.address < {received[index].address[31:2], 2'b00} + 32'(4 * received[index].length_dw)) begin
+          piece = covering_piece(sent, received[index], delivery.address);
+          if (piece != null && piece.arrival > delivery.start_time) begin
+            piece = null;
+          end
+        end
       end
-      piece = covering_piece(sent, request, delivery.address);
-      if (piece == null || piece.arrival > delivery.start_time) begin
-        bench_error($sformatf("read data at %h delivered before its completion arrived", delivery.address));
+      if (piece == null) begin
+        bench_error($sformatf("read data at %h delivered at %0t before any completion carrying it arrived",
+                              delivery.address, delivery.start_time));
         return;
       end
 
@@ -261,11 +278,13 @@ package ppb_model;
       logic [31:0] first_byte;
       logic [31:0] piece_start;
       int total;
+      int remaining;
       first_byte = {request.address[31:2], first_byte_offset(request.first_be)};
       total = read_byte_count(request.length_dw, request.first_be, request.last_be);
       foreach (log[index]) begin
         if (log[index].kind == "CplD" && log[index].tag == request.tag && log[index].arrival > request.arrival) begin
-          piece_start = first_byte + 32'(total - int'(log[index].byte_count == 0 ? 4096 : log[index].byte_count));
+          remaining = log[index].byte_count == 12'd0 ? 4096 : int'(log[index].byte_count);
+          piece_start = first_byte + 32'(total - remaining);
           if (address >= {piece_start[31:2], 2'b00} &&
               address < {piece_start[31:2], 2'b00} + 32'(4 * log[index].length_dw)) begin
             return log[index];
@@ -281,6 +300,13 @@ package ppb_model;
       foreach (bus[index]) begin
         if (bus[index].master == BRIDGE && is_write(bus[index].command) && bus[index].end_time <= limit &&
             last_word >= bus[index].address && last_word < bus[index].address + 32'(4 * bus[index].phases)) begin
+          return 1'b1;
+        end
+
+        // a write ended by an abort is discarded, and that too finishes it
+        if (bus[index].master == BRIDGE && is_write(bus[index].command) && bus[index].end_time <= limit &&
+            bus[index].termination inside {TERM_TARGET_ABORT, TERM_MASTER_ABORT} &&
+            bus[index].address >= {write.address[31:2], 2'b00} && bus[index].address <= last_word) begin
           return 1'b1;
         end
       end
