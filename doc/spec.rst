@@ -229,6 +229,11 @@ Each reset alone has the following outcome in each buffer and in the queue.
      - Ready and failed entries are freed. Waiting entries stop matching and are freed when their completion or timeout
        arrives, without an Unexpected Completion.
 
+A core domain reset clears the configuration registers other than the sticky ones. The copy that the PCI side uses
+(windows, Bus Master Enable, parity and latency settings) is not published during the reset, so the target keeps claiming
+upstream cycles and retries them while the core is in reset. When the reset ends, the cleared registers are published,
+and upstream cycles end in master abort until software enables the bridge again.
+
 Either buffer reopens when both sides are out of reset and have cleared, about 3 PCI clocks and 3 ``pclk`` cycles after
 the later release. For about 120 ns after a Secondary Bus Reset ends, ``u_pwd`` is still closed, and a posted write that
 arrives then is dropped with its credits returned.
@@ -460,3 +465,124 @@ stays high for 2,565 cycles, with no access in the cycle before or after it chan
 ``perst_n`` rises (33.33 MHz ``pci_clk``). The data backgrounds are solid 0 and 1; the bit-mask pins are tied high and
 tested only as write enables. Pass and fail are latched per SRAM in a status register that configuration reads. It never
 runs while the buffers hold traffic, because both domain resets are held until it is done.
+
+Floorplan
+---------
+
+The die is square and set by the pad ring. The north edge, the longest, holds 26 pads of 80 um at a 81 um pitch, and
+each side adds a 70 um seal-ring offset, a 70 um bond pad and the 180 um pad height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Derivation
+     - Value
+   * - die side
+     - 2 x (70 + 70 + 180) + 26 x 81 + 1, rounded up to 10 um
+     - 2,750 um
+   * - core side inside the ring
+     - 2,750 - 2 x (70 + 70 + 180 + 32.5), with 32.5 um between the pads and the core for the core ring
+     - 2,045 um
+   * - core side for 52% utilization
+     - square root of 1,631,730 um² of cells and macros at the first synthesis, over 0.52
+     - 1,771 um
+   * - core
+     - the larger of the two, snapped to whole sites and rows
+     - 2,044.8 x 2,045.0 um (4.18 mm²)
+
+The pads are placed in this order, west to east on the north and south edges and south to north on the east and west
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads
+   * - north (26)
+     - AD[31:29], IOVDD, IOVSS, AD[28:26], VDD, VSS, C/BE#[3], AD[25:24], VDD, VSS (the fifth pair, mid-north), AD[23:22],
+       C/BE#[2], AD[21:20], IOVDD, IOVSS, AD[19:16]
+   * - east (24)
+     - AD[8:11], IOVDD, IOVSS, AD[12:15], C/BE#[0:1], VDD, VSS, PAR, FRAME#, IRDY#, TRDY#, DEVSEL#, STOP#, PERR#, SERR#,
+       INTD#, RST#
+   * - west (24)
+     - AD[0:3], IOVDD, IOVSS, AD[4:7], VDD, VSS, ``pci_clk`` (mid-west), REQ#/GNT# pairs 0 to 3, INTA#, INTB#, INTC#
+   * - south (13)
+     - the PHY's TXP, TXN, RXP, RXN, REFCLKP, REFCLKN, VDDPHY and VSSPHY at the south-west corner, then ``perst_n``,
+       ``test_mode``, ``scan_en``, VDD, VSS
+
+The PHY's eight pads sit in their own section of the ring, with 5 um breaks in the ring's rails at each end. IOVDD and
+IOVSS are bridged across the breaks on TopMetal2, and VDDPHY and VSSPHY reach only the PHY. I/O fillers close every gap
+between pads.
+
+The macros are placed by query at these lower-left corners in core coordinates, each with a 20 um halo and, in front of
+every pin edge, a 40 um channel held to half placement density so that the read flops stay close and routes still pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x, y (um)
+     - Orientation
+     - Pin edge faces
+   * - PHY
+     - 0, 0
+     - R0
+     - north and east (PIPE), south-west corner (serial pins and supplies)
+   * - ``u_replay_ram``, ``u_rx_ram``
+     - 0, 440 and 457, 440
+     - MX
+     - north, to the link layer
+   * - ``u_rc_ram``
+     - 680, 0
+     - MX
+     - north
+   * - ``u_pwu_ram0``, ``u_pwu_ram1``
+     - flush east, 300 and 1,043
+     - R270
+     - west
+   * - ``u_pf_ram0``, ``u_pf_ram1``
+     - 0, 599 and 0, 1,302
+     - R90
+     - east
+   * - ``u_pwd_ram0``, ``u_pwd_ram1``
+     - 177 and 920, flush north
+     - R0
+     - south
+
+No edge can hold three two-port SRAMs (3 x 702.83 um is more than the core), so each edge holds at most two, each near the
+AD pads that its B port serves. The transaction layer, queue and prefetch engines fill the middle, and the link layer lies
+between the PHY and its two SRAMs.
+
+Power grid
+----------
+
+Core VDD and VSS enter only at the ten core supply pads, one pair on each side and the fifth pair at mid-north. A core
+ring on TopMetal1 and TopMetal2 takes them to a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) straps. Metal5
+stripes cross the Metal4 supply pins of the upright SRAMs and TopMetal1 stripes those of the turned ones, and Metal1 rails
+follow the rows. Metal5 is otherwise left to signals. The I/O supply stays on the pad ring's own rails.
+
+The strap sizes follow from the power-virus current. The first estimate was made at placement, before the power-virus
+run on the routed netlist, and is checked by sign-off's IR analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - core power under the power virus (placement estimate, typical corner, toggle rate 0.5, with the clock tree)
+     - 160 mW
+   * - current per supply net at 1.2 V
+     - 133 mA, 27 mA per pad
+   * - allowed static drop per net (1.6% of 1.2 V)
+     - 19.2 mV
+   * - core ring, TopMetal1 and TopMetal2, 11 um wide at 5 um spacing, worst 1,656 um segment
+     - 10.5 mV
+   * - mesh, 10 um straps at a 100 um pitch per net, effective 0.086 ohm per square, centre drop 0.0737 x I x R
+     - 0.8 mV
+   * - Metal1 rails 0.44 um, a via stack at each strap (12 uA per crossing)
+     - 0.3 mV
+   * - SRAM stripes, 3 um at a 27 um pitch, 4.5 mA per macro
+     - under 0.5 mV
+   * - total
+     - about 12 mV of 19.2 mV

@@ -386,7 +386,9 @@ module cfg_space
     end
   end
 
-  // published copy, held for at least 32 cycles so the pci side samples stable fields
+  // published copy, held for at least 32 cycles so the pci side samples stable fields. Nothing is published during a
+  // core reset, so the target keeps claiming and retrying upstream cycles until the reset ends; the cleared registers
+  // go out after it.
   localparam int PUBLISH_BITS = 76;
 
   logic [PUBLISH_BITS-1:0] live;
@@ -405,7 +407,7 @@ module cfg_space
       hold <= 5'd0;
     end else if (hold != 5'd0) begin
       hold <= hold - 5'd1;
-    end else if (live != published) begin
+    end else if (live != published && rst_n) begin
       published <= live;
       cfgx_toggle <= !cfgx_toggle;
       hold <= 5'd31;
