@@ -1,0 +1,74 @@
+Integration notes
+=================
+
+Siracusa-PPB is delivered as one flat level, ``siracusa_ppb``, with its pad ring, seal ring and metal fill. The board
+sees the pads of the interface description. This note lists what chip integration and board design must provide or set.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set from the routed database into ``build/backend/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout with seal ring and fill
+     - ``siracusa_ppb.gds``
+   * - abstract
+     - ``siracusa_ppb.lef``
+   * - timing at the slow, typical and fast corners
+     - ``siracusa_ppb_slow.lib``, ``siracusa_ppb_typ.lib``, ``siracusa_ppb_fast.lib``
+   * - final netlist
+     - ``siracusa_ppb.v``
+   * - parasitics at the three corners
+     - ``siracusa_ppb_slow.spef``, ``siracusa_ppb_typ.spef``, ``siracusa_ppb_fast.spef``
+   * - constraints
+     - ``siracusa_ppb.sdc`` (functional mode)
+
+The PHY views (``views/phy/``) are the project's own abstract of the PHY macro. Its LEF is 640 x 400 um with the PIPE
+pins on the north and east edges and the serial and supply pins at the south-west corner. Its Liberty gives receive
+outputs 3.2 ns after ``pclk_in`` at the slow corner (1.85 ns typical, 1.15 ns fast) and transmit inputs a setup of 3.6 ns
+and a hold of 0.2 ns at every corner. The PHY layout itself is not part of this hand-off and must replace the black box
+before tapeout. Its views must be checked against these abstracts.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - five each, one pair on each side and the fifth pair at mid-north
+     - core ring, power mesh, SRAMs and standard cells
+   * - IOVDD, IOVSS
+     - four each
+     - pad ring only, kept apart from the core grid
+   * - VDDPHY, VSSPHY
+     - one each, at the south-west corner
+     - the PHY only
+
+Clocks and resets
+-----------------
+
+``pci_clk`` must be a 33.33 MHz clock at the pad. The PHY makes ``pclk`` from its own 100 MHz reference on
+``pcie_refclk_p`` and ``pcie_refclk_n``. ``perst_n`` is asynchronous. The bridge runs its memory BIST for about 98 us
+after ``perst_n`` rises and holds the link in Detect and ``pci_rst_n`` asserted until the BIST is done.
+
+Software
+--------
+
+The Vendor ID and Device ID are placeholders (``ppb_pkg::VENDOR_ID`` and ``ppb_pkg::DEVICE_ID``) and must be set to the
+assigned values before tapeout. Software must set Max_Payload_Size to 256 bytes for writes of 256 bytes to be accepted,
+the Secondary Latency Timer to at least 48h for a 256-byte write to leave in one burst, and Max_Read_Request_Size to at
+least 256 bytes, since the prefetch engines issue reads of up to 256 bytes.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be tied low on the board. The scan chains, the capture enables and the memory BIST
+flags use AD pins in test mode, as the interface description gives.
