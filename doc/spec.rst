@@ -311,6 +311,85 @@ than 8. The drained flag is evaluated in every cycle in which either count can m
 request is finished. Evaluated less often, a record seen again after a later lap looks pending, and the ordering model
 (below) reaches a state where the completion can never be delivered.
 
+Link
+----
+
+The link is an upstream port, x1 at 2.5 GT/s only, without L0s, L1, loopback, lane reversal or compliance patterns. One
+``pclk`` cycle (8 ns) carries two symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LTSSM state
+     - Timeout
+     - Cycles
+   * - Detect.Quiet
+     - 12 ms, or earlier once memory BIST is done and the receiver leaves electrical idle
+     - 1,500,000
+   * - Polling.Active, Configuration.Linkwidth.Start, Recovery.RcvrLock
+     - 24 ms
+     - 3,000,000
+   * - Polling.Configuration, Recovery.RcvrCfg
+     - 48 ms
+     - 6,000,000
+   * - other Configuration states, Recovery.Idle
+     - 2 ms
+     - 250,000
+
+Timeouts run on a 1 us tick and every timeout goes to Detect.Quiet. A power-state change of the PHY (P1 and P0) waits
+for its PhyStatus pulse, and receiver detection is done in P1. Training sets carry N_FTS 255 and rate ID 02h. The link
+and lane numbers are PAD until Configuration.Linkwidth.Accept and Configuration.Lanenum.Wait, then the received values.
+Polling.Active sends 1,024 TS1 before it can move on. A state change needs 8 consecutive matching sets received and 16
+sent after the first one, and the link and lane steps need 2. Disable Scrambling is honoured when it arrives in a TS2 in
+Configuration.Complete.
+
+L0 goes to Recovery on a received TS1 or TS2, a received EIOS, 15 cycles of receiver electrical idle, or the fourth
+replay without progress. Two consecutive TS1 with the Hot Reset bit, in Configuration or Recovery, enter Hot Reset, which
+lasts until 2 ms after the last such TS1 and then goes to Detect. Two consecutive TS1 with the Disable Link bit take the
+link down at once. The chip then sends 16 TS1 with that bit and an EIOS, stays in electrical idle until the partner has
+left electrical idle after entering it, and trains again from Detect. In both cases the core domain stays in reset until
+the link is back in L0.
+
+A 4-symbol SKP ordered set is due every 600 cycles and sent at the next packet boundary (601 to 684 cycles apart). SKP
+ordered sets of any length are removed on receive, and STP, SDP and COM realign the receive word on either byte.
+
+The data link layer sends InitFC1 and InitFC2 for posted (8 headers, 128 data), non-posted (8, 8) and completion
+(infinite) credits, at least one full round in each state. After DL_Active it sends UpdateFC for posted or non-posted
+credits at the next packet boundary after credits are freed, and both every 3,750 cycles (30 us). DLLPs go out in this
+order of priority: NAK, forced ACK, InitFC, UpdateFC posted, UpdateFC non-posted, then replays and new TLPs, then an idle
+ACK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received TLP
+     - Transaction layer sees
+     - Link answers
+   * - good, next sequence number
+     - every DW, then the end with ok
+     - ACK, coalesced, at the next boundary when nothing else waits, and at the latest 112 cycles (Max_Payload_Size
+       128) or 200 cycles (256) after the first unacknowledged TLP
+   * - bad LCRC, receiver error or framing error
+     - the DWs already forwarded, then the end without ok
+     - NAK, once until a good TLP arrives
+   * - nullified (EDB)
+     - the end without ok
+     - nothing
+   * - duplicate
+     - nothing
+     - ACK at once
+   * - sequence number ahead
+     - nothing
+     - NAK
+   * - length field not matching
+     - every DW, then the end without ok
+     - ACK, the sequence number advances
+
+Each DW is forwarded when the next one arrives, so the LCRC decides the last one. The replay buffer accepts a TLP only
+with room for 74 DW and at most 12 TLPs outstanding (about three 256-byte writes). The replay timer is 360 cycles
+(Max_Payload_Size 128) or 630 cycles (256), counts only in L0 and restarts on forward progress. The fourth replay
+without progress retrains the link through Recovery. A TLP is sent only after it is entirely in the replay buffer.
+
 Delayed-transaction queue
 -------------------------
 
