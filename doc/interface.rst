@@ -203,6 +203,88 @@ non-posted data credits, and infinite completion credits, since every completion
 which SRAM space is reserved. Credits of a posted write come back when the write has left ``u_pwd`` on the PCI bus, or at
 once when the write is not forwarded.
 
+Requests from the link
+----------------------
+
+Requests are routed by their start address or bus number. A request that is not forwarded gets an Unsupported Request
+(UR): a posted request is dropped and its credits return at once, a non-posted one is answered with a UR completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Forwarded when
+     - Result on the secondary bus
+   * - memory write
+     - Memory Space Enable, and address bits 31:20 inside the memory or the prefetchable window
+     - one Memory Write burst; a write that runs past the limit is forwarded whole
+   * - memory read, up to 256 DW
+     - as for a write
+     - Memory Read Multiple for more than 1 DW in the prefetchable window, else Memory Read; exactly the requested DWs
+   * - I/O read or write
+     - I/O Space Enable, address bits 31:16 zero and bits 15:12 inside the I/O window
+     - I/O cycle with AD[1:0] at the first enabled byte
+   * - configuration type 0
+     - device 0, function 0
+     - none (the bridge's own registers); any other device or function is UR
+   * - configuration type 1, bus equal to Secondary Bus Number, device 0 to 15
+     - always
+     - type 0 cycle with IDSEL on AD[16 + device], function on AD[10:8], register on AD[7:2], AD[1:0] = 00
+   * - configuration type 1, bus above Secondary and up to Subordinate Bus Number
+     - always
+     - type 1 cycle with bus, device, function and register in AD[23:2], AD[1:0] = 01
+
+A 4-DW header with upper address bits 0 counts as a 32-bit request. A non-zero upper address, a memory read longer than
+256 DW, a locked read (answered with a locked completion), a type 1 request with a non-zero extended register, and a
+device number from 16 on the secondary bus are UR. A poisoned memory write is dropped, and a poisoned I/O or
+configuration write is UR. A TLP is malformed, dropped with its credits returned and reported as a fatal error, when its
+type is unknown, its payload exceeds Max_Payload_Size, an I/O or configuration request has a length other than 1, a
+Last DW BE other than 0000, a TC or attribute other than 0 or a 4-DW header, a memory request breaks the byte-enable
+rules or crosses a 4 KB boundary, or the DW count differs from the header. An ECRC digest is removed and not checked.
+
+Non-posted requests wait in arrival order in ``u_rx_ram`` (8 slots). A forwarded request is issued only after every
+downstream write received before it has finished on the secondary bus, one at a time. A master abort on the secondary
+bus gives a UR completion, a target abort a Completer Abort and Signaled Target Abort. While the secondary bus is in
+reset, a request for it is answered at once as if master-aborted, and a posted write for it is discarded with its
+credits returned.
+
+Completions are split at 64-byte boundaries into pieces of at most Max_Payload_Size. Byte Count gives the bytes
+remaining and Lower Address the first byte of each piece (0 for I/O and configuration). An upstream memory write is
+sent with a 3-DW header, TC 0 and tag 0, split on Max_Payload_Size boundaries. The transmitter sends posted writes
+first, then messages, then the bridge's own completions, then read completions, then prefetch reads; messages, own
+completions and reads wait while ``u_pwu`` holds an entry, and a read completion waits only for its own ordering record.
+
+Messages
+--------
+
+INTA# to INTD# of the secondary bus are forwarded as Assert_INTx and Deassert_INTx on every change, without swizzling,
+lowest line first. PME_Turn_Off is answered with PME_TO_Ack. INTx, PM_Active_State_Nak, PM_PME, PME_TO_Ack,
+Set_Slot_Power_Limit, Vendor Defined Type 1 and Unlock messages from the link are consumed. Vendor Defined Type 0 and
+unknown codes are UR. A completion for another requester ID, or a locked completion, is an Unexpected Completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Sent on
+     - Needs
+   * - ERR_COR
+     - UR of a non-posted request (with UR Reporting Enable), an Unexpected Completion
+     - Correctable Error Reporting Enable
+   * - ERR_NONFATAL
+     - UR of a posted request (with UR Reporting Enable), a completion timeout, a poisoned TLP, a discard timer
+       expiry with Discard Timer SERR# Enable
+     - Non-Fatal Error Reporting Enable or SERR# Enable
+   * - ERR_FATAL
+     - a malformed TLP, SERR# on the secondary bus with Bridge Control SERR# Enable
+     - Fatal Error Reporting Enable or SERR# Enable
+
+Status bit 14 (Signaled System Error) is set when a non-fatal or fatal message is sent with SERR# Enable. The error
+bits of Status and Secondary Status (8 and 11 to 15), Device Status bits 0 to 3 and Discard Timer Status are sticky:
+only ``perst_n`` clears them. Device Capabilities reads 8001h and Link Capabilities 00100011h. Any non-zero
+Max_Payload_Size selects 256 bytes. PMCSR accepts D0 and D3hot only, with No_Soft_Reset set, and D3hot turns off memory
+and I/O decoding and Bus Master Enable.
+
 Secondary bus: the bridge as target
 -----------------------------------
 
