@@ -34,48 +34,48 @@ views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).v $(FINA
   $(foreach corner,slow typ fast,$(FINAL)/$(DESIGN)_$(corner).lib $(FINAL)/$(DESIGN)_$(corner).spef)
 
 # one checkpoint per stage, each from the one before
-$(BACKEND)/4_cts.odb: $(FLOW)/3_3_place_dp.def flow/cts.tcl $(BACKEND_TIMING)
+$(BACKEND)/4_cts.odb: $(FLOW)/3_3_place_dp.def $(call src,flow/cts.tcl $(BACKEND_TIMING))
 	mkdir -p $(@D)
 	$(LAYPNR) flow/cts.tcl > $(BACKEND)/4_cts.log 2>&1 || (tail -20 $(BACKEND)/4_cts.log; false)
-$(BACKEND)/5_2_route.odb: $(BACKEND)/4_cts.odb flow/route.tcl $(BACKEND_TIMING)
+$(BACKEND)/5_2_route.odb: $(BACKEND)/4_cts.odb $(call src,flow/route.tcl $(BACKEND_TIMING))
 	$(LAYPNR) flow/route.tcl > $(BACKEND)/5_route.log 2>&1 || (tail -20 $(BACKEND)/5_route.log; false)
-$(BACKEND)/6_eco.odb: $(BACKEND)/5_2_route.odb flow/eco.tcl $(BACKEND_TIMING)
+$(BACKEND)/6_eco.odb: $(BACKEND)/5_2_route.odb $(call src,flow/eco.tcl $(BACKEND_TIMING))
 	$(LAYPNR) flow/eco.tcl > $(BACKEND)/6_eco.log 2>&1 || (tail -20 $(BACKEND)/6_eco.log; false)
 	grep -A18 "^after eco:" $(BACKEND)/6_eco.log
-$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BACKEND)/6_eco.odb flow/finish.tcl flow/settings.tcl
+$(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).v: $(BACKEND)/6_eco.odb $(call src,flow/finish.tcl flow/settings.tcl)
 	$(LAYPNR) flow/finish.tcl > $(BACKEND)/7_finish.log 2>&1 || (tail -20 $(BACKEND)/7_finish.log; false)
 
 # the layout for sign-off and openroad, read from the def with every view, since openroad cannot read the router's database
-$(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def flow/export.tcl
+$(FINAL)/$(DESIGN).odb: $(FINAL)/$(DESIGN).def $(call src,flow/export.tcl)
 	openroad -exit -no_init flow/export.tcl > $(BACKEND)/export.log 2>&1 || (tail -20 $(BACKEND)/export.log; false)
 
 # a vectorless drop with the feeds at the core supply pads, and the feed points for sign-off
-$(BACKEND)/power/sources.toml: $(BACKEND)/6_eco.odb flow/power.tcl
+$(BACKEND)/power/sources.toml: $(BACKEND)/6_eco.odb $(call src,flow/power.tcl)
 	$(LAYPNR) flow/power.tcl > $(BACKEND)/power.log 2>&1 || (tail -20 $(BACKEND)/power.log; false)
 	grep "Percentage drop" $(BACKEND)/power.log
 
 # gds: the black-box phy from its abstract, the merge, the seal ring and the fill, streamed anew after every edit
-$(FINAL)/pcie_phy.gds: views/phy/pcie_phy.lef flow/gds/abstract.py
+$(FINAL)/pcie_phy.gds: $(call src,views/phy/pcie_phy.lef flow/gds/abstract.py)
 	mkdir -p $(@D)
 	$(KLAYOUT) -r flow/gds/abstract.py -rd lef=views/phy/pcie_phy.lef -rd macro=pcie_phy -rd layer_map=$(LAYER_MAP) -rd output=$@
-$(BACKEND)/gds/merged.gds: $(FINAL)/$(DESIGN).def $(FINAL)/pcie_phy.gds flow/gds/merge.py
+$(BACKEND)/gds/merged.gds: $(FINAL)/$(DESIGN).def $(FINAL)/pcie_phy.gds $(call src,flow/gds/merge.py)
 	mkdir -p $(@D)
 	$(KLAYOUT) -r flow/gds/merge.py -rd design=$(DESIGN) -rd def_file=$< -rd layer_map=$(LAYER_MAP) \
 	  -rd "lefs=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" -rd output=$@
-$(BACKEND)/gds/sealed.gds: $(BACKEND)/gds/merged.gds flow/gds/seal_ring.py
+$(BACKEND)/gds/sealed.gds: $(BACKEND)/gds/merged.gds $(call src,flow/gds/seal_ring.py)
 	$(KLAYOUT_KIT) -r flow/gds/seal_ring.py -rd design=$(DESIGN) -rd input_gds=$< -rd output=$@
-$(FINAL)/$(DESIGN).gds: $(BACKEND)/gds/sealed.gds flow/gds/fill.py
+$(FINAL)/$(DESIGN).gds: $(BACKEND)/gds/sealed.gds $(call src,flow/gds/fill.py)
 	$(KLAYOUT) -r flow/gds/fill.py -rd design=$(DESIGN) -rd input_gds=$< -rd output=$@ \
 	  -rd black_boxes=pcie_phy -rd ring_margin=2.0 > $(BACKEND)/gds/fill.log 2>&1 || (tail -20 $(BACKEND)/gds/fill.log; false)
 	grep density $(BACKEND)/gds/fill.log
 
-$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def $(call src,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BACKEND)/picture.log 2>&1 || (tail -20 $(BACKEND)/picture.log; false)
 
 # hand-off views: the abstract, a timing model and parasitics for each corner, and the constraints as read
-$(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).sdc: $(BACKEND)/6_eco.odb flow/views.tcl $(BACKEND_TIMING)
+$(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).sdc: $(BACKEND)/6_eco.odb $(call src,flow/views.tcl $(BACKEND_TIMING))
 	VIEW_CORNER=slow $(LAYPNR) flow/views.tcl > $(BACKEND)/views_abstract.log 2>&1 || (tail -20 $(BACKEND)/views_abstract.log; false)
-$(FINAL)/$(DESIGN)_%.lib $(FINAL)/$(DESIGN)_%.spef: $(BACKEND)/6_eco.odb flow/views.tcl $(BACKEND_TIMING)
+$(FINAL)/$(DESIGN)_%.lib $(FINAL)/$(DESIGN)_%.spef: $(BACKEND)/6_eco.odb $(call src,flow/views.tcl $(BACKEND_TIMING))
 	VIEW_CORNER=$* $(LAYPNR) flow/views.tcl > $(BACKEND)/views_$*.log 2>&1 || (tail -20 $(BACKEND)/views_$*.log; false)
 
 # sign-off on the layout: timing and electrical between layouts, the whole run on a finished gds
