@@ -34,6 +34,18 @@ signoff: views
 	$(MAKE) signoff-full
 	$(MAKE) checks
 
+# a stage reruns when the content of a source changes, not its date: each source has a stamp that is rewritten only
+# when the source's hash changes
+STAMPS := $(BUILD)/stamps
+src = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 include tools/flow.mk
 include tools/backend.mk
 include tools/checks.mk
