@@ -2,7 +2,8 @@ CHECKS := $(BUILD)/checks
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_RTL := $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/pcie_phy.sv'))")
 
-# the routed layout where there is one, the placed one before that
+# The routed layout where there is one, the placed one before that. The checks take the databases as they are and
+# never start the flow, so a missing one fails the check.
 CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/backend/final/siracusa_ppb.v) $(BUILD)/flow/3_3_place_dp.v)
 CHECK_DEF ?= $(firstword $(wildcard $(BUILD)/backend/final/siracusa_ppb.def) $(BUILD)/flow/3_3_place_dp.def)
 CLOCK_DATABASE ?= $(BUILD)/backend/4_cts.odb
@@ -14,10 +15,10 @@ checks: scan-check xprop-check idle-power clock-report
 checks-test: scan-check-test xprop-check-test idle-power-test clock-report-test
 
 # scan shift through every chain of the netlist
-scan-check: $(CHECK_NETLIST)
-	checks/scan_shift.sh $< $(CHECKS)/scan_shift
-scan-check-test: $(CHECK_NETLIST)
-	checks/scan_shift_test.sh $< $(CHECKS)/scan_shift_test
+scan-check:
+	checks/scan_shift.sh $(CHECK_NETLIST) $(CHECKS)/scan_shift
+scan-check-test:
+	checks/scan_shift_test.sh $(CHECK_NETLIST) $(CHECKS)/scan_shift_test
 
 # four-state simulation of the rtl from reset, with the kit's cell models, the phy model and the link partner
 XPROP_SIM := timeout 900 poppy sim --top xprop_tb -nospecify -DFUNCTIONAL --timescale 1ns/1ps
@@ -53,7 +54,7 @@ xprop-check-test:
 	fi
 
 # idle against full-load standard-cell power, with activity from the bench on the netlist
-idle-power: $(CHECK_NETLIST) $(CHECK_DEF)
+idle-power:
 	checks/idle_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS)/idle_power
 idle-power-test:
 	checks/idle_power_test.sh $(CHECK_DEF) $(CHECKS)/idle_power $(CHECKS)/idle_power_test
@@ -71,17 +72,17 @@ test $$(grep -c "^CLOCK " $(2)/report.txt) -eq 6 && \
 test $$(grep -c "^PORT " $(2)/report.txt) -ge 3
 endef
 
-clock-report: $(CLOCK_DATABASE)
-	$(call clock_report,$<,$(CHECKS)/clock_report)
+clock-report:
+	@$(call clock_report,$(CLOCK_DATABASE),$(CHECKS)/clock_report)
 
 # the report must refuse the placed database, which has no tree yet, and a database that is not there
 clock-report-test:
 	rm -rf $(CHECKS)/clock_report_test
 	mkdir -p $(CHECKS)/clock_report_test
-	! ( $(call clock_report,$(BUILD)/flow/3_3_place_dp.odb,$(CHECKS)/clock_report_test/placed) ) \
+	@! ( $(call clock_report,$(BUILD)/flow/3_3_place_dp.odb,$(CHECKS)/clock_report_test/placed) ) \
 	  > $(CHECKS)/clock_report_test/placed.log 2>&1
 	grep "holds no clock tree" $(CHECKS)/clock_report_test/placed.log
-	! ( $(call clock_report,$(CHECKS)/clock_report_test/missing.odb,$(CHECKS)/clock_report_test/missing) ) \
+	@! ( $(call clock_report,$(CHECKS)/clock_report_test/missing.odb,$(CHECKS)/clock_report_test/missing) ) \
 	  > $(CHECKS)/clock_report_test/missing.log 2>&1
 	grep "^Error" $(CHECKS)/clock_report_test/missing.log
 	@echo "clock report test: the report failed on the placed and the missing database, as it must"
