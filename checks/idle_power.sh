@@ -1,14 +1,13 @@
 #!/bin/bash
-# usage: checks/idle_power.sh NETLIST DEF FOLDER [SPEF]
+# usage: checks/idle_power.sh NETLIST DEF FOLDER
 set -euo pipefail
 netlist=$1
 def=$2
 work=$3
-spef=${4:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
 
-for input in "$netlist" "$def" ${spef:+"$spef"}; do
+for input in "$netlist" "$def"; do
   if [ ! -s "$input" ]; then
     echo "POWER FAIL no file at $input"
     exit 1
@@ -27,10 +26,11 @@ if [ ! -x "$simulator" ] || [ -n "$(find "$netlist" $bench $models -newer "$simu
   yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
   rm -rf "$work/obj"
 
-  # The output is split into small files to shorten the compile of the flat netlist. Input pads have an inout pin in
-  # the kit's models, which the netlist ties to an input port.
+  # The bench's sequence compiles into one function of 300,000 lines, which takes the C++ compiler an hour with
+  # optimisation, so the model is built without it. Input pads have an inout pin in the kit's models, which the
+  # netlist ties to an input port.
   verilator --binary --timing --timescale 1ns/1ps -j 4 --trace-saif --trace-underscore \
-    --output-split 3000 --output-split-cfuncs 300 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+    --output-split 3000 --output-split-cfuncs 300 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-ASSIGNIN -DFUNCTIONAL \
     --x-initial unique --x-assign unique -O1 --Mdir "$work/obj" --top-module idle_power_trace -o bench \
     "$work/cells.v" $models "$netlist" $bench > "$work/build.log" 2>&1 || {
@@ -41,27 +41,36 @@ if [ ! -x "$simulator" ] || [ -n "$(find "$netlist" $bench $models -newer "$simu
 fi
 
 # both runs, each with activity from link up to its end
+# A run that fails still gives its power, so the figures can be seen, but the check fails.
+scope=idle_power_trace/bench/dut
+failed=0
 for run in idle workload; do
   rm -f "$work/$run.saif"
   timeout 3600 "$simulator" +test=$run +activity="$work/$run.saif" +verilator+rand+reset+2 > "$work/$run.log" 2>&1 || true
-  if ! tail -1 "$work/$run.log" | grep -q "^BENCH PASS" || grep -q "BENCH FAIL" "$work/$run.log"; then
-    tail -5 "$work/$run.log"
+  if ! grep -q "^BENCH PASS" "$work/$run.log" || grep -Eq "BENCH FAIL|^%Error" "$work/$run.log"; then
+    grep -E "BENCH FAIL|^%Error" "$work/$run.log" | head -5
     echo "POWER FAIL the $run run does not pass on the netlist"
-    exit 1
+    failed=1
   fi
-  if [ ! -s "$work/$run.saif" ]; then
+  start=$(awk '$1 == "ACTIVITY" && $2 == "from" { print $3 }' "$work/$run.log")
+  if [ ! -s "$work/$run.saif" ] || [ -z "$start" ]; then
     echo "POWER FAIL the $run run wrote no activity"
     exit 1
   fi
+  python3 checks/idle_power_activity.py "$work/$run.saif" "$netlist" $scope "$start" "$work/$run.window.saif" || {
+    echo "POWER FAIL the $run activity has no window from link up"
+    exit 1
+  }
 done
 
 # standard-cell power of each run
 for run in idle workload; do
-  POWER_DEF=$def POWER_ACTIVITY=$work/$run.saif POWER_SCOPE=idle_power_trace/bench/dut POWER_SPEF=$spef \
+  POWER_DEF=$def POWER_ACTIVITY=$work/$run.window.saif POWER_SCOPE=$scope \
     timeout 1800 openroad -no_init -exit checks/idle_power.tcl > "$work/$run.power.log" 2>&1 || {
     grep -E "Error|ERROR" "$work/$run.power.log" | head -5
     echo "POWER FAIL no power report for the $run run"
     exit 1
   }
 done
-checks/idle_power_compare.sh "$work"
+checks/idle_power_compare.sh "$work" || failed=1
+exit $failed

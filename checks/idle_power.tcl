@@ -26,12 +26,19 @@ foreach lib [list \
 read_def $def
 read_sdc constraints/func.sdc
 
-# wires from the flow's parasitics where it wrote them, estimated from placement before that
-source $platform/setRC.tcl
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
-  read_spef $::env(POWER_SPEF)
-  puts "wires: $::env(POWER_SPEF)"
+# wires extracted where the layout is routed, estimated from placement before that
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed > 0} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts "wires: extracted from $routed routed nets"
 } else {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
   puts "wires: estimated from placement"
 }

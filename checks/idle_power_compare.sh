@@ -10,7 +10,7 @@ figure() {
 }
 window() {
   awk '$1 == "ACTIVITY" && $2 == "from" { from = $3 } $1 == "ACTIVITY" && $2 == "to" { to = $3 }
-    END { if (from == "" || to == "") exit 1; printf "%.1f", to - from }' "$1"
+    END { if (from == "" || to == "") exit 1; printf "%.1f", (to - from) / 1e6 }' "$1"
 }
 
 failed=0

@@ -23,7 +23,7 @@ grep "POWER FAIL" "$work/swapped.log"
 
 # idle activity read into the wrong scope, so that it reaches no pin of the layout
 cp "$runs/idle.log" "$runs/workload.log" "$runs/workload.power.log" "$work/foreign/"
-POWER_DEF=$def POWER_ACTIVITY=$runs/idle.saif POWER_SCOPE=idle_power_trace/bench/lp \
+POWER_DEF=$def POWER_ACTIVITY=$runs/idle.window.saif POWER_SCOPE=idle_power_trace/bench/lp \
   openroad -no_init -exit checks/idle_power.tcl > "$work/foreign/idle.power.log" 2>&1
 checks/idle_power_compare.sh "$work/foreign" > "$work/foreign.log" 2>&1
 if [ $? -eq 0 ] || ! grep -q "POWER FAIL the idle activity reaches only" "$work/foreign.log"; then
