@@ -201,7 +201,8 @@ Flow control
 The bridge advertises 8 posted headers and 128 posted data credits (the 2 KB of ``u_pwd``), 8 non-posted headers and 8
 non-posted data credits, and infinite completion credits, since every completion it can receive answers a request for
 which SRAM space is reserved. Credits of a posted write come back when the write has left ``u_pwd`` on the PCI bus, or at
-once when the write is not forwarded.
+once when the write is not forwarded. UpdateFC for posted and non-posted credits is sent at the next packet boundary after
+credits are freed, and for both every 3,750 ``pclk`` cycles (30 us) while the data link layer is up.
 
 Requests from the link
 ----------------------
