@@ -25,14 +25,12 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X $pci_inputs
 set_load 9.7 [get_ports pci_* -filter "direction == bidirect"]
 set_load 10.0 [get_ports pci_* -filter "direction == output"]
 
-# pci bus budgets
-source /opt/signoff/sdc.tcl
+# pci bus budgets, from the clock at its pin since the limits time these ports against the pin
 set pci_data_inputs [get_ports pci_* -filter "(direction == input || direction == bidirect) && name != pci_clk"]
-set outside [at_mean_arrival pci_clk]
-set_input_delay {*}$outside -max 15.0 $pci_data_inputs
-set_input_delay {*}$outside -min 2.0 $pci_data_inputs
-set_output_delay {*}$outside -max 14.0 $pci_outputs
-set_output_delay {*}$outside -min 0.0 $pci_outputs
+set_input_delay -clock pci_clk -max 15.0 $pci_data_inputs
+set_input_delay -clock pci_clk -min 2.0 $pci_data_inputs
+set_output_delay -clock pci_clk -max 14.0 $pci_outputs
+set_output_delay -clock pci_clk -min 0.0 $pci_outputs
 
 # pci express
 # the pipe is timed at the phy pins by the phy's own liberty against pclk_in, and the serial pads are analog

@@ -25,13 +25,11 @@ set_load 9.7 [get_ports pci_* -filter "direction == bidirect"]
 set_load 10.0 [get_ports pci_* -filter "direction == output"]
 
 # pci bus budgets, scan inputs on pci_ad[7:0] and scan outputs on pci_ad[15:8] among them
-source /opt/signoff/sdc.tcl
 set pci_data_inputs [get_ports pci_* -filter "(direction == input || direction == bidirect) && name != pci_clk"]
-set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 15.0 $pci_data_inputs
-set_input_delay {*}$outside -min 2.0 $pci_data_inputs
-set_output_delay {*}$outside -max 14.0 $pci_outputs
-set_output_delay {*}$outside -min 0.0 $pci_outputs
+set_input_delay -clock scan_clk -max 15.0 $pci_data_inputs
+set_input_delay -clock scan_clk -min 2.0 $pci_data_inputs
+set_output_delay -clock scan_clk -max 14.0 $pci_outputs
+set_output_delay -clock scan_clk -min 0.0 $pci_outputs
 
 # pci express
 # the analog pads have a typical view only, so they take twice the derate where that view is read

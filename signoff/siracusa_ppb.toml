@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/siracusa_ppb.v"
-def = "build/flow/final/siracusa_ppb.def"
-gds = "build/flow/final/siracusa_ppb.gds"
+def = "build/backend/final/siracusa_ppb.def"
+gds = "build/backend/final/siracusa_ppb.gds"
 
 # pads and the phy at each corner
 [[corner]]
@@ -25,8 +25,20 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "pcie_phy"
 lef = "views/phy/pcie_phy.lef"
+gds = "build/backend/final/pcie_phy.gds"
 lib = { slow = "views/phy/pcie_phy_slow_1p08V_125C.lib", typical = "views/phy/pcie_phy_typ_1p20V_25C.lib", fast = "views/phy/pcie_phy_fast_1p32V_m40C.lib" }
 model = ["tb/phy_bench_pkg.sv", "tb/pcie_phy_model.sv"]
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 
 [[mode]]
 name = "func"
@@ -47,3 +59,69 @@ driver = "sg13g2_buf_8"
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after placement, and functional mode holds both test pins at 0"
+
+# crossings between pclk and pci_clk, and the asynchronous reset pin
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pwd.w_pointer_gray", "u_core.u_pwd.r_pointer_gray", "u_core.u_pwu.w_pointer_gray", "u_core.u_pwu.r_pointer_gray"]
+reason = "Gray pointers of the two dual-clock posted-write buffers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pwd.w_clear", "u_core.u_pwd.r_request", "u_core.u_pwd.r_ack", "u_core.u_pwu.w_clear", "u_core.u_pwu.r_request", "u_core.u_pwu.r_ack"]
+reason = "four-phase handshake that clears a buffer as a unit when one domain is reset alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pci_target.lk_req_toggle", "u_core.u_dt_queue.lk_rsp_toggle", "u_core.u_rc_buffer.request_toggle", "u_core.u_rc_buffer.done_toggle", "u_core.u_cfg_space.cfgx_toggle"]
+reason = "toggles of the lookup, downstream-request and configuration-copy handshakes, each over data held stable until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pci_master.mst_evt_toggle", "u_core.u_pci_target.tgt_evt_toggle", "u_core.u_pci_io.serr_toggle", "u_core.u_clock_reset.pci_tick_toggle"]
+reason = "event toggles for the status bits and the discard-timer tick"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.core_run", "u_core.u_clock_reset.pci_run", "u_core.u_clock_reset.pci_run_request", "u_core.u_mbist.mbist_done", "u_core.u_mbist.u_march_a.done", "u_core.u_mbist.u_march_b.done", "u_core.u_mbist.u_march_b.fail", "u_core.u_pci_io.int_n_q"]
+reason = "levels that change rarely: domain run flags, memory BIST done and fail, INTx# lines"
+
+[[crossing]]
+scheme = "reset"
+from = ["perst_n"]
+modes = ["func"]
+reason = "the fundamental reset pin, asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pwd.g_header[*].addr", "u_core.u_pwd.g_header[*].first_be", "u_core.u_pwd.g_header[*].last_be", "u_core.u_pwd.g_header[*].length", "u_core.u_pwu.g_header[*].addr", "u_core.u_pwu.g_header[*].first_be", "u_core.u_pwu.g_header[*].last_be", "u_core.u_pwu.g_header[*].length"]
+reason = "entry headers written before the Gray write pointer moves past them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pci_target.lk_op", "u_core.u_pci_target.lk_addr", "u_core.u_pci_target.lk_cmd", "u_core.u_pci_target.lk_be", "u_core.u_pci_target.lk_master", "u_core.u_pci_target.lk_entry", "u_core.u_dt_queue.lk_rsp_kind", "u_core.u_dt_queue.lk_rsp_entry", "u_core.u_dt_queue.lk_rsp_dw"]
+reason = "lookup request and answer fields, held until the other side's toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rc_buffer.mreq_cmd", "u_core.u_rc_buffer.mreq_addr", "u_core.u_rc_buffer.mreq_first_be", "u_core.u_rc_buffer.mreq_last_be", "u_core.u_rc_buffer.mreq_len_dw", "u_core.u_rc_buffer.mreq_wdata", "u_core.u_rc_buffer.result_status", "u_core.u_rc_buffer.result_len", "u_core.u_rc_buffer.result_record"]
+reason = "downstream request and its result, held until the other side's toggle is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_space.published"]
+reason = "configuration copy for the PCI side, held at least 32 cycles after each toggle"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "the PCI pads drive the board's 10 pF, beyond the pads' own Liberty limits but inside their delay tables"
+
+# the core supplies enter only at the five VDD and five VSS pads: their connection points on the core ring
+[power]
+sources.VDD = [["TopMetal2", 1010.0, 2421.0], ["TopMetal2", 1416.0, 2421.0], ["TopMetal1", 2422.1, 1419.0], ["TopMetal2", 1959.0, 327.0], ["TopMetal1", 328.3, 1244.0]]
+sources.VSS = [["TopMetal2", 1091.0, 2405.0], ["TopMetal2", 1497.0, 2405.0], ["TopMetal2", 2370.0, 1501.5], ["TopMetal2", 2215.0, 343.0], ["TopMetal2", 360.0, 1301.5]]
