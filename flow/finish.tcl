@@ -1,7 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
 read_db build/backend/6_eco.odb
-set block [ord::get_db_block]
 set build build/backend
 file mkdir $build/final
 

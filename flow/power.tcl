@@ -12,22 +12,36 @@ file mkdir $build
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a quick static drop before sign-off: vectorless activity, with the core fed only at the top metal nearest each
-# core supply pad, the same points that sign-off is given as the sources of each supply
+# a quick static drop before sign-off: vectorless activity, with the core fed only at the strap landing nearest
+# each core supply pad, the same points that sign-off is given as the sources of each supply
 set_power_activity -input -activity 0.2
 set_power_activity -global -activity 0.2
 estimate_parasitics -placement
 report_power
 
-# top-metal shapes of a supply net: the core ring and the mesh straps that reach it
-proc top_shapes {net} {
+# top-metal straps of a supply net that land on the pad ring, where the current from the pads enters the core
+set pads {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad]} {
+    lappend pads [$inst getBBox]
+  }
+}
+proc landings {net} {
+  global pads
   set found {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
       set layer [[$box getTechLayer] getName]
-      if {$layer in {TopMetal1 TopMetal2}} {
-        lappend found [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$layer ni {TopMetal1 TopMetal2}} continue
+      foreach pad $pads {
+        set x_low [expr {max([$box xMin], [$pad xMin])}]
+        set y_low [expr {max([$box yMin], [$pad yMin])}]
+        set x_high [expr {min([$box xMax], [$pad xMax])}]
+        set y_high [expr {min([$box yMax], [$pad yMax])}]
+        if {$x_low < $x_high && $y_low < $y_high} {
+          lappend found [list $layer $x_low $y_low $x_high $y_high]
+        }
       }
     }
   }
@@ -42,9 +56,9 @@ foreach {net_name master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     set pad [$inst getBBox]
     set x [expr {([$pad xMin] + [$pad xMax]) / 2}]
     set y [expr {([$pad yMin] + [$pad yMax]) / 2}]
-    # the point of the net's top metal nearest the pad
+    # the landing nearest the pad, since the pad ring's own rails carry the current there
     set best ""
-    foreach segment [top_shapes $net] {
+    foreach segment [landings $net] {
       lassign $segment layer x_low y_low x_high y_high
       set px [expr {min(max($x, $x_low), $x_high)}]
       set py [expr {min(max($y, $y_low), $y_high)}]

@@ -1,3 +1,4 @@
+# fast corner views
 set fast_libs [list \
   $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -18,7 +19,6 @@ foreach mode $modes {
   define_scene ${mode}_fast -mode $mode -liberty $fast_libs
 }
 source $platform/setRC.tcl
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 
@@ -51,6 +51,7 @@ proc tool_options {name} {
 }
 
 # extracted wires for the timer, handed over as a spef file
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 proc extract_for_timing {spef} {
   extract_parasitics -ext_model_file $::rules {*}[tool_options EXTRACT_ARGS]
   write_spef $spef

@@ -34,11 +34,10 @@ def outlines(test):
 
 # the fill stays inside the seal ring and off the pads, the black boxes and, below metal5, the memories; the
 # fillers between pads take metal fill like the core
-seal = shapes(39, 0)
+seal = shapes(39, 0).merged()
 die = top.bbox()
-inner = db.Region(die.enlarged(-um(margin), -um(margin)))
-if not seal.is_empty():
-    inner -= seal.sized(um(margin))
+inner = seal.holes() if not seal.is_empty() else db.Region(die)
+inner = inner.sized(-um(margin))
 black = outlines(lambda name: name in black_box_names)
 ring = outlines(lambda name: name.startswith(ring_prefixes))
 memories = outlines(lambda name: name.startswith(memory_prefix))
