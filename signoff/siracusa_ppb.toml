@@ -29,17 +29,6 @@ gds = "build/backend/final/pcie_phy.gds"
 lib = { slow = "views/phy/pcie_phy_slow_1p08V_125C.lib", typical = "views/phy/pcie_phy_typ_1p20V_25C.lib", fast = "views/phy/pcie_phy_fast_1p32V_m40C.lib" }
 model = ["tb/phy_bench_pkg.sv", "tb/pcie_phy_model.sv"]
 
-[[macro]]
-name = "sg13g2_IOPadIn"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-
-[[macro]]
-name = "bondpad_70x70"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
