@@ -30,7 +30,7 @@ ci:
 	bash checks/ci.sh function flow equivalence early floorplan
 
 # the whole sign-off of the chip from a clean checkout, then the project's own checks
-signoff: views
+signoff: views finish
 	$(MAKE) signoff-full
 	$(MAKE) checks
 

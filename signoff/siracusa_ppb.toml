@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/siracusa_ppb.v"
-def = "build/backend/final/siracusa_ppb.def"
+odb = "build/backend/final/siracusa_ppb.odb"
 gds = "build/backend/final/siracusa_ppb.gds"
 
 # pads and the phy at each corner
