@@ -19,4 +19,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 1000 {*}$options build/backend/final/$design.png
+save_image -width 600 {*}$options build/backend/final/$design.png
