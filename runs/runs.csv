@@ -1,0 +1,10 @@
+run,source,stage reached,setup WNS slow (ns),setup TNS (ns),hold WNS fast (ns),GR overflow,DRC markers,std-cell area (um2),utilization (%),record
+synth-dt4,08f7349 with DT_ENTRIES 4,synthesis,,,,,,,,dt_entries.rst
+synth-dt6,08f7349 with DT_ENTRIES 6,synthesis,,,,,,,,dt_entries.rst
+synth-dt8,08f7349,synthesis,,,,,,,,dt_entries.rst
+place-1,08f7349,detailed placement,+0.81,0,,,,760000,42.8,place_1.rst
+place-2,9f29b6f,detailed placement,+0.27,0,,,,,,place_1.rst
+place-3,9a1fcda,detailed placement,+0.17,0,,,,,,place_3.rst
+route-1,working tree before 9f29b6f,sign-off with decks,-12.66,-12.66,,0,density rules,,,route_1.rst
+route-3,working tree of 6a13c67 with mean-arrival budgets,sign-off with LVS,+2.45,0,+0.22,0,not finished,,,route_1.rst
+route-4,aede8db,sign-off without DRC and LVS,+1.53,0,+0.0004,0,not run,769021,43.0,route_4.rst
