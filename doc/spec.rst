@@ -665,3 +665,50 @@ run on the routed netlist, and is checked by sign-off's IR analysis.
      - under 0.5 mV
    * - total
      - about 12 mV of 19.2 mV
+
+The sign-off run on the routed chip (route-4 in the run table) finds a static drop of 0.12% (1.46 mV) on the core
+supplies at the power virus's 73.5 mW, with the feeds at the ten core supply pads.
+
+Verification
+------------
+
+The top-level testbench drives the chip at its pads, with a PCI Express link partner at the PIPE through the PHY's
+behavioural model and a secondary bus with four master agents, memory, I/O and configuration targets and a protocol
+monitor. A reference model predicts both memories and checks the ordering rules at the end of each run. Every run first
+checks that memory BIST passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - eight 256-byte writes sent back to back from idle, then sustained traffic in both directions; prints
+       ``FIGURE payload_cycles`` and ``FIGURE burst_phases``
+   * - ``+test=power_virus``
+     - both directions at full rate with alternating data, every queue entry prefetching, the PCI bus saturated
+   * - ``+test=idle``
+     - link up, no TLPs, the bus parked on the bridge; UpdateFC every 30 us
+   * - ``+test=config``
+     - header and capability registers, windows, UR cases, type-1 to type-0 conversion, one-byte I/O and memory reads
+       with their byte enables, last byte enables of multi-DW reads, INTx and PME_Turn_Off messages
+   * - ``+test=mbist``
+     - the BIST status register and the test-mode flags, the capture enable stopping the core tree
+   * - ``+test=errors``
+     - NAK, bad LCRC, nullified TLP, lost ACK, replay-number rollover, split completions, full queue, completion timeout
+       on every entry, a UR completion for one of eight waiting entries, SERR#, target terminations
+   * - ``+test=discard``
+     - all eight entries abandoned, status just inside and just past 2^15 PCI clocks
+   * - ``+test=ordering``
+     - a posted write between completion pieces in both directions, a retrying target with writes behind a read, a
+       drained record after eight more writes
+   * - ``+test=resets``
+     - Secondary Bus Reset with a write and a type-1 read during it, credits after two resets, each reset alone in
+       mid-traffic with pointers in mid-lap, the first access after each reset, the link taken down during a downstream
+       read
+   * - ``+test=lookup_reset``
+     - a core reset stepped across the PCI clocks of two lookups, both toggle parities
+
+The project's own checks cover what the sign-off command does not measure: a scan shift through all eight chains of the
+routed netlist, a four-state simulation in which no control output is unknown after reset, the idle to full-load ratio
+of standard-cell power, and the insertion delay, skew and port-register spread of each clock tree.
