@@ -621,7 +621,7 @@ every pin edge, a 40 um channel held to half placement density so that the read 
      - R270
      - west
    * - ``u_pf_ram0``, ``u_pf_ram1``
-     - 0, 599 and 0, 1,302
+     - 0, 599 and 0, 1,307
      - R90
      - east
    * - ``u_pwd_ram0``, ``u_pwd_ram1``

@@ -52,6 +52,7 @@ set pads_south {perst_n test_mode scan_en vdd_2 vss_2}
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # macros: lower-left corner in core coordinates (um, or flush with the east or north core edge), orientation, pin edges
+# the two prefetch srams stand 5 um apart: abutted, their own Metal3 edge shapes break the spacing rule
 set macro_places {
   u_phy          0      0      R0    {north east}
   u_replay_ram   0      440    MX    north
@@ -60,7 +61,7 @@ set macro_places {
   u_pwu_ram0     east   300    R270  west
   u_pwu_ram1     east   1043   R270  west
   u_pf_ram0      0      599    R90   east
-  u_pf_ram1      0      1302   R90   east
+  u_pf_ram1      0      1307   R90   east
   u_pwd_ram0     177    north   R0    south
   u_pwd_ram1     920    north   R0    south
 }
