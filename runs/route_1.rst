@@ -49,3 +49,15 @@ were corrected in the project's configuration and constraints, and route-4 was b
    * - LVS
      - 4 opens
      - clean
+
+The DRC of route-3 finished after the other checks::
+
+    FAIL  drc   3 of 14 items passed
+      rule/M3.b: 197 of 'Min. Metal3 space or notch: 0.21 um' at (394.60, 1653.45) ...
+      rule/AFil.g, AFil.g2, M1Fil.h, M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h: density under 35% globally or 25% in an
+      800 x 800 um window
+
+The spacing markers lie along the seam of the two turned prefetch SRAMs, which the plan abutted 0.17 um apart, so the
+macros' own Metal3 edge shapes face each other too closely. ``u_pf_ram1`` now stands 5 um higher (commit 75ae047).
+The density markers ask for more fill: the fill script leaves too little Activ and metal in the windows around the
+macros, and it is being reworked. Neither fix has been through DRC yet.
