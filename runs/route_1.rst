@@ -60,4 +60,4 @@ The DRC of route-3 finished after the other checks::
 The spacing markers lie along the seam of the two turned prefetch SRAMs, which the plan abutted 0.17 um apart, so the
 macros' own Metal3 edge shapes face each other too closely. ``u_pf_ram1`` now stands 5 um higher (commit 75ae047).
 The density markers ask for more fill: the fill script leaves too little Activ and metal in the windows around the
-macros, and it is being reworked. Neither fix has been through DRC yet.
+macros. The seam fix has not been through DRC yet, and the density is still open.

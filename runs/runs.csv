@@ -8,3 +8,5 @@ place-3,9a1fcda,detailed placement,+0.17,0,,,,,,place_3.rst
 route-1,working tree before 9f29b6f,sign-off with decks,-12.66,-12.66,,0,density rules,,,route_1.rst
 route-3,working tree of 6a13c67 with mean-arrival budgets,sign-off with LVS,+2.45,0,+0.22,0,not finished,,,route_1.rst
 route-4,aede8db,sign-off without DRC and LVS,+1.53,0,+0.0004,0,not run,769021,43.0,route_4.rst
+route-5,75ae047,sign-off without DRC and LVS,+1.57,0,-0.0025,0,not run,770966,43.0,route_5.rst
+route-6,db32cf4,slack and routing after the ECO stage,+1.57,0,+0.056,0,0 router markers,,,route_5.rst
