@@ -61,19 +61,19 @@ def lattice(name, region, boxes, pitch_x, pitch_y, leftover=None, margin=0.0):
     return top.child_instances() - before
 
 
-# metals: spacing to drawn metal, box width and height, pitch (um)
+# metals: spacing to drawn metal, box width and height, pitch (um), and whether the routes run along x
 # metal1 boxes sit midway between the rails on the row pitch, so they also fill the rows between cells
 metals = [
-    ("Metal1", 8, 0.6, 2.6, 2.0, 3.4, 3.78),
-    ("Metal2", 10, 0.5, 3.0, 3.0, 3.6, 3.6),
-    ("Metal3", 30, 0.5, 3.2, 3.2, 4.8, 4.8),
-    ("Metal4", 50, 0.5, 3.2, 3.2, 4.8, 4.8),
-    ("Metal5", 67, 0.5, 3.2, 3.2, 4.8, 4.8),
-    ("TopMetal1", 126, 3.2, 8.0, 8.0, 12.0, 12.0),
-    ("TopMetal2", 134, 3.2, 8.0, 8.0, 12.0, 12.0),
+    ("Metal1", 8, 0.6, 2.6, 2.0, 3.4, 3.78, True),
+    ("Metal2", 10, 0.5, 3.0, 3.0, 3.6, 3.6, False),
+    ("Metal3", 30, 0.5, 3.2, 3.2, 4.8, 4.8, True),
+    ("Metal4", 50, 0.5, 3.2, 3.2, 4.8, 4.8, False),
+    ("Metal5", 67, 0.5, 3.2, 3.2, 4.8, 4.8, True),
+    ("TopMetal1", 126, 3.2, 8.0, 8.0, 12.0, 12.0, None),
+    ("TopMetal2", 134, 3.2, 8.0, 8.0, 12.0, 12.0, None),
 ]
 open_area = inner - ring - black
-for name, layer, space, width, height, pitch_x, pitch_y in metals:
+for name, layer, space, width, height, pitch_x, pitch_y, along_x in metals:
     drawn = shapes(layer, 0) + shapes(layer, 2)
     region = open_area - drawn.sized(um(space))
     if layer in (8, 10, 30, 50):
@@ -83,16 +83,25 @@ for name, layer, space, width, height, pitch_x, pitch_y in metals:
     leftover = db.Region()
     count = lattice(f"FILL_{name}", region, [(layer, 22, (left, bottom, left + width, bottom + height))], pitch_x, pitch_y,
                     leftover, space)
-    # boxes of the least filler area (4 um2) in the gaps between routes that the large ones left
-    if layer < 100:
-        count += lattice(f"FILL_{name}_small", leftover, [(layer, 22, (0.0, 0.0, 2.0, 2.0))], 2.0 + space, 2.0 + space)
+    # strips of the least filler area (4 um2) along the routes, in the gaps that the large boxes left, on a raster and
+    # again on the raster shifted by half a pitch
+    if along_x is not None:
+        strip_x, strip_y = (4.0, 1.0) if along_x else (1.0, 4.0)
+        for shift in (0.0, 0.5):
+            rest = db.Region()
+            offset_x = shift * (strip_x + space)
+            offset_y = shift * (strip_y + space)
+            count += lattice(f"FILL_{name}_strip_{int(shift * 2)}", leftover,
+                             [(layer, 22, (offset_x, offset_y, offset_x + strip_x, offset_y + strip_y))],
+                             strip_x + space, strip_y + space, rest, space)
+            leftover = rest
     print(f"fill: {name} {count} boxes")
 
 # activ under poly, both as filler, only where no cell stands
 # the poly box covers the activ box with the kit's end cap of 0.18 um, so the pair reads as one dummy gate
 blocked = cells + memories + ring + black + shapes(31, 0) + shapes(1, 0) + shapes(5, 0) + shapes(6, 0)
 region = inner - blocked.sized(um(1.2))
-count = lattice("FILL_Activ", region, [(1, 22, (0.6, 0.7, 4.0, 4.1)), (5, 22, (0.42, 0.52, 4.18, 4.28))], 4.6, 4.8)
+count = lattice("FILL_Activ", region, [(1, 22, (0.6, 0.6, 4.6, 4.6)), (5, 22, (0.42, 0.42, 4.78, 4.78))], 5.2, 5.2)
 print(f"fill: Activ and GatPoly {count} boxes")
 
 # global density of each layer, drawn and fill together
