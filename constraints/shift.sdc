@@ -3,11 +3,11 @@ create_clock -name scan_clk -period 50.0 [get_ports pci_clk]
 set_clock_uncertainty -setup 0.9 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
-# shift mode
-# test_mode high puts the pci_clk pad on the core tree through the root mux, and scan_en high opens every clock gate
-# and selects the scan data input of every flop
+# test modes
+# test_mode high puts the pci_clk pad on the core tree through the root mux. scan_en is left free, so that shift
+# (scan_en high: every clock gate open, the scan input of every flop) and capture (scan_en low: the functional paths,
+# with each tree's root gate opened by its capture enable) are both timed at the scan clock.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # in test mode perst_n drives every reset directly, and the tester holds it high while the chains shift
 set_case_analysis 1 [get_ports perst_n]
@@ -41,3 +41,5 @@ if {[llength $analog_pads]} {
 
 # reset and test pins
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {perst_n test_mode scan_en}]
+set_input_delay -clock scan_clk -max 15.0 [get_ports scan_en]
+set_input_delay -clock scan_clk -min 2.0 [get_ports scan_en]

@@ -135,7 +135,7 @@ Clocks and modes
      - 0.05 / 0.9 ns
      - PCI target, master, arbiter and I/O registers, B ports of the two-port SRAMs
    * - ``scan_clk``
-     - pad ``pci_clk``, shift mode only
+     - pad ``pci_clk``, shift mode only (shift and capture)
      - 50.0 ns
      - 0.05 / 0.9 ns
      - every scan flop
@@ -163,13 +163,17 @@ delay.
    * - ``shift``
      - ``constraints/shift.sdc``
      - ``scan_clk``
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1, ``scan_en`` free
 
 In test mode a clock multiplexer at the ``pclk`` root, placed next to the PHY, replaces ``pclk`` with the ``pci_clk``
 pad, so one pad clocks every flop. Each tree has a root clock gate. Its enable is 1 in functional mode. In test mode it is
 ``scan_en`` or the capture enable of that tree (``pci_ad[18]`` for the ``pclk`` tree, ``pci_ad[19]`` for the ``pci_clk``
-tree), so a capture pulse can be given to one domain at a time. Crossing paths are not captured, and the hold of a
-crossing never decides a pattern.
+tree), so a capture pulse can be given to one domain at a time.
+
+The shift mode leaves ``scan_en`` free, with the same 15 ns and 2 ns budget from ``scan_clk`` as the PCI inputs, so one
+mode times both test phases at 50 ns: shift through the scan inputs of the flops and the lockup latches, and capture
+through the functional paths. Capture is timed with both trees pulsed together, the worst case, so the paths between
+the trees are checked for setup and hold like any other, and a pattern may pulse both trees at once.
 
 Resets
 ------

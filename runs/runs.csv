@@ -10,3 +10,4 @@ route-3,working tree of 6a13c67 with mean-arrival budgets,sign-off with LVS,+2.4
 route-4,aede8db,sign-off without DRC and LVS,+1.53,0,+0.0004,0,not run,769021,43.0,route_4.rst
 route-5,75ae047,sign-off without DRC and LVS,+1.57,0,-0.0025,0,not run,770966,43.0,route_5.rst
 route-6,db32cf4,slack and routing after the ECO stage,+1.57,0,+0.056,0,0 router markers,,,route_5.rst
+capture-1,db32cf4 with this commit's shift constraints,slack and constraint checks,+1.57,0,+0.056,0,not run,,,capture_1.rst

@@ -44,6 +44,14 @@ reason = "the lane and the reference clock pass through analog pads straight to 
 name = "perst_n"
 driver = "sg13g2_buf_8"
 
+# the tester drives scan enable like the pci inputs, from the scan clock pad, in both test phases
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [2.0, 15.0]
+driver = "sg13g2_buf_8"
+against = "pin"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
