@@ -81,5 +81,7 @@ $(FINAL)/$(DESIGN)_%.lib $(FINAL)/$(DESIGN)_%.spef: $(BACKEND)/6_eco.odb $(call 
 # sign-off on the layout: timing and electrical between layouts, the whole run on a finished gds
 signoff-layout: $(FINAL)/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BACKEND)/signoff-layout
+# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv, for a run whose figures are to stand
+SIGNOFF_FLAGS ?=
 signoff-full: $(FINAL)/$(DESIGN).gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BACKEND)/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BACKEND)/signoff
