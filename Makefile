@@ -29,10 +29,9 @@ bench:
 ci:
 	bash checks/ci.sh function flow equivalence early floorplan
 
-# the whole sign-off of the chip from a clean checkout, then the project's own checks
+# the whole sign-off of the chip from a clean checkout, with the project's own checks beside it
 signoff: views finish
-	$(MAKE) signoff-full
-	$(MAKE) checks
+	$(MAKE) -j3 signoff-full checks
 
 # a stage reruns when the content of a source changes, not its date: each source has a stamp that is rewritten only
 # when the source's hash changes
