@@ -175,6 +175,45 @@ mode times both test phases at 50 ns: shift through the scan inputs of the flops
 through the functional paths. Capture is timed with both trees pulsed together, the worst case, so the paths between
 the trees are checked for setup and hold like any other, and a pattern may pulse both trees at once.
 
+Clock gating
+------------
+
+Below the two root gates, every register group is clocked through a clock gate of its own, enabled by the group's load
+condition or a superset of it. The test enable of every gate is ``scan_en``. Every gate is open while its unit is in
+reset and in the first cycle after, and a synchronous clear opens it. A Gray pointer, request toggle or clear flag that
+the other domain reads keeps its value while its clock is stopped, and no synchronizer flop is gated.
+
+With the link in L0 on logical idle, no TLP in flight and the PCI bus parked, only these registers stay clocked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers clocked in idle
+   * - ``pipe_mac``
+     - PIPE input and output registers, scrambler and descrambler, SKP scheduler, microsecond prescaler
+   * - ``dll_tx``, ``dll_rx``
+     - UpdateFC timer and its pending flags, replay-buffer space check, receive parse state, data-link state
+   * - transaction layer and buffers
+     - synchronizer flops, the six credit-available flags of ``tl_tx``, the prefetch request flag
+   * - PCI side
+     - the INTx# and SERR# input registers and two handshake synchronizers
+
+The data link groups wake on a received packet start symbol, a TLP or DLLP to send, a credit return, an ACK or NAK, or
+a running replay or ACK timer. The LTSSM registers are clocked outside L0, and in L0 only on a training set, an
+electrical idle ordered set or input, or a retrain request. The receive symbol registers keep an idle word in place of
+an idle word, and load the raw symbols only within eight words of a control symbol.
+
+The configuration registers are clocked per byte lane, on a configuration write with that byte enabled. Free queue
+entries are not clocked, and the completion-timeout prescaler runs only while an entry waits for a completion, so a
+timeout fires 7,169 to 8,192 cycles after the read is accepted, with a phase that no longer follows the core reset.
+
+On the PCI side the input registers load while FRAME# or IRDY# is asserted at the pins or in the input registers, and
+until the parity, PERR# and SERR# flags have cleared. The output registers load while the master or target drives the
+bus, and for two more clocks after the last change of the park condition. The target's transaction, lookup and read
+registers, the configuration copy, the posted-write queue, the master's registers and the arbiter each have their own
+gate. The arbiter's opens on a request, a grant change or a bus transaction.
+
 Resets
 ------
 

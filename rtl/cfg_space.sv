@@ -4,6 +4,7 @@ module cfg_space
   input  logic        clk,
   input  logic        rst_n,
   input  logic        perst_n,
+  input  logic        scan_en,
 
   // access from the transaction layer
   input  logic        cfg_req,
@@ -87,6 +88,14 @@ module cfg_space
   logic [7:0]  sec_latency;
   logic [3:0]  io_base;
   logic [3:0]  io_limit;
+  logic [3:0]  mem_base_low;
+  logic [7:0]  mem_base_high;
+  logic [3:0]  mem_limit_low;
+  logic [7:0]  mem_limit_high;
+  logic [3:0]  pref_base_low;
+  logic [7:0]  pref_base_high;
+  logic [3:0]  pref_limit_low;
+  logic [7:0]  pref_limit_high;
   logic [11:0] mem_base;
   logic [11:0] mem_limit;
   logic [11:0] pref_base;
@@ -119,6 +128,10 @@ module cfg_space
 
   logic        d3hot;
 
+  assign mem_base = {mem_base_high, mem_base_low};
+  assign mem_limit = {mem_limit_high, mem_limit_low};
+  assign pref_base = {pref_base_high, pref_base_low};
+  assign pref_limit = {pref_limit_high, pref_limit_low};
   assign d3hot = (power_state == 2'b11);
   assign cfg_id = {id_bus, id_device, 3'd0};
   assign cfg_io_en = cmd_io && !d3hot;
@@ -138,118 +151,192 @@ module cfg_space
   logic        wr;
   logic [31:0] wmask;
   logic [31:0] wdata;
+  logic [3:0]  lane_write;
+  logic        id_write;
 
   assign wr = cfg_req && cfg_write && (cfg_reg[9:6] == 4'd0);
   assign wmask = {{8{cfg_be[3]}}, {8{cfg_be[2]}}, {8{cfg_be[1]}}, {8{cfg_be[0]}}};
   assign wdata = cfg_wdata & wmask;
+  assign lane_write = {4{wr}} & cfg_be;
+  assign id_write = cfg_req && cfg_write;
 
   function automatic logic write_to(input logic [5:0] index, input logic [5:0] target);
     write_to = (index == target);
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register clocks, one per byte lane
+  logic [3:0] lane_clk;
+  logic       id_clk;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    clock_gate u_lane_gate (
+      .clk     (clk),
+      .en      (lane_write[lane]),
+      .test_en (scan_en),
+      .gclk    (lane_clk[lane])
+    );
+  end
+
+  clock_gate u_id_gate (
+    .clk     (clk),
+    .en      (id_write),
+    .test_en (scan_en),
+    .gclk    (id_clk)
+  );
+
+  always_ff @(posedge id_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id_bus <= 8'd0;
+      id_device <= 5'd0;
+    end else begin
+      id_bus <= cfg_bus;
+      id_device <= cfg_device;
+    end
+  end
+
+  // byte 0
+  always_ff @(posedge lane_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       cmd_io <= 1'b0;
       cmd_mem <= 1'b0;
       cmd_bme <= 1'b0;
       cmd_parity <= 1'b0;
-      cmd_serr <= 1'b0;
       cache_line <= 8'd0;
       primary_bus <= 8'd0;
-      secondary_bus <= 8'd0;
-      subordinate_bus <= 8'd0;
-      sec_latency <= 8'd0;
       io_base <= 4'd0;
-      io_limit <= 4'd0;
-      mem_base <= 12'd0;
-      mem_limit <= 12'd0;
-      pref_base <= 12'd0;
-      pref_limit <= 12'd0;
+      mem_base_low <= 4'd0;
+      pref_base_low <= 4'd0;
       interrupt_line <= 8'd0;
-      bc_parity <= 1'b0;
-      bc_serr <= 1'b0;
-      bc_master_abort_mode <= 1'b0;
-      bc_sbr <= 1'b0;
-      bc_discard_serr <= 1'b0;
       power_state <= 2'b00;
       dc_cor_en <= 1'b0;
       dc_nonfatal_en <= 1'b0;
       dc_fatal_en <= 1'b0;
       dc_ur_en <= 1'b0;
       dc_mps <= 3'd0;
-      dc_mrrs <= 3'd2;
       lc_common_clock <= 1'b0;
       lc_extended_synch <= 1'b0;
-      id_bus <= 8'd0;
-      id_device <= 5'd0;
     end else begin
-      if (cfg_req && cfg_write) begin
-        id_bus <= cfg_bus;
-        id_device <= cfg_device;
-      end
-      if (wr && write_to(cfg_reg[5:0], 6'h01) && cfg_be[0]) begin
+      if (write_to(cfg_reg[5:0], 6'h01)) begin
         cmd_io <= wdata[0];
         cmd_mem <= wdata[1];
         cmd_bme <= wdata[2];
         cmd_parity <= wdata[6];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h01) && cfg_be[1]) begin
-        cmd_serr <= wdata[8];
-      end
-      if (wr && write_to(cfg_reg[5:0], 6'h03) && cfg_be[0]) begin
+      if (write_to(cfg_reg[5:0], 6'h03)) begin
         cache_line <= wdata[7:0];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h06)) begin
-        if (cfg_be[0]) primary_bus <= wdata[7:0];
-        if (cfg_be[1]) secondary_bus <= wdata[15:8];
-        if (cfg_be[2]) subordinate_bus <= wdata[23:16];
-        if (cfg_be[3]) sec_latency <= wdata[31:24];
+      if (write_to(cfg_reg[5:0], 6'h06)) begin
+        primary_bus <= wdata[7:0];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h07)) begin
-        if (cfg_be[0]) io_base <= wdata[7:4];
-        if (cfg_be[1]) io_limit <= wdata[15:12];
+      if (write_to(cfg_reg[5:0], 6'h07)) begin
+        io_base <= wdata[7:4];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h08)) begin
-        if (cfg_be[0]) mem_base[3:0] <= wdata[7:4];
-        if (cfg_be[1]) mem_base[11:4] <= wdata[15:8];
-        if (cfg_be[2]) mem_limit[3:0] <= wdata[23:20];
-        if (cfg_be[3]) mem_limit[11:4] <= wdata[31:24];
+      if (write_to(cfg_reg[5:0], 6'h08)) begin
+        mem_base_low <= wdata[7:4];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h09)) begin
-        if (cfg_be[0]) pref_base[3:0] <= wdata[7:4];
-        if (cfg_be[1]) pref_base[11:4] <= wdata[15:8];
-        if (cfg_be[2]) pref_limit[3:0] <= wdata[23:20];
-        if (cfg_be[3]) pref_limit[11:4] <= wdata[31:24];
+      if (write_to(cfg_reg[5:0], 6'h09)) begin
+        pref_base_low <= wdata[7:4];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h0f)) begin
-        if (cfg_be[0]) interrupt_line <= wdata[7:0];
-        if (cfg_be[2]) begin
-          bc_parity <= wdata[16];
-          bc_serr <= wdata[17];
-          bc_master_abort_mode <= wdata[21];
-          bc_sbr <= wdata[22];
-        end
-        if (cfg_be[3]) bc_discard_serr <= wdata[27];
+      if (write_to(cfg_reg[5:0], 6'h0f)) begin
+        interrupt_line <= wdata[7:0];
       end
       // only D0 and D3hot exist, so other power states are ignored
-      if (wr && write_to(cfg_reg[5:0], 6'h11) && cfg_be[0] && (wdata[1:0] == 2'b00 || wdata[1:0] == 2'b11)) begin
+      if (write_to(cfg_reg[5:0], 6'h11) && (wdata[1:0] == 2'b00 || wdata[1:0] == 2'b11)) begin
         power_state <= wdata[1:0];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h16)) begin
-        if (cfg_be[0]) begin
-          dc_cor_en <= wdata[0];
-          dc_nonfatal_en <= wdata[1];
-          dc_fatal_en <= wdata[2];
-          dc_ur_en <= wdata[3];
-          dc_mps[0] <= wdata[5];
-          dc_mps[1] <= wdata[6];
-          dc_mps[2] <= wdata[7];
-        end
-        if (cfg_be[1]) dc_mrrs <= wdata[14:12];
+      if (write_to(cfg_reg[5:0], 6'h16)) begin
+        dc_cor_en <= wdata[0];
+        dc_nonfatal_en <= wdata[1];
+        dc_fatal_en <= wdata[2];
+        dc_ur_en <= wdata[3];
+        dc_mps <= wdata[7:5];
       end
-      if (wr && write_to(cfg_reg[5:0], 6'h18) && cfg_be[0]) begin
+      if (write_to(cfg_reg[5:0], 6'h18)) begin
         lc_common_clock <= wdata[6];
         lc_extended_synch <= wdata[7];
+      end
+    end
+  end
+
+  // byte 1
+  always_ff @(posedge lane_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_serr <= 1'b0;
+      secondary_bus <= 8'd0;
+      io_limit <= 4'd0;
+      mem_base_high <= 8'd0;
+      pref_base_high <= 8'd0;
+      dc_mrrs <= 3'd2;
+    end else begin
+      if (write_to(cfg_reg[5:0], 6'h01)) begin
+        cmd_serr <= wdata[8];
+      end
+      if (write_to(cfg_reg[5:0], 6'h06)) begin
+        secondary_bus <= wdata[15:8];
+      end
+      if (write_to(cfg_reg[5:0], 6'h07)) begin
+        io_limit <= wdata[15:12];
+      end
+      if (write_to(cfg_reg[5:0], 6'h08)) begin
+        mem_base_high <= wdata[15:8];
+      end
+      if (write_to(cfg_reg[5:0], 6'h09)) begin
+        pref_base_high <= wdata[15:8];
+      end
+      if (write_to(cfg_reg[5:0], 6'h16)) begin
+        dc_mrrs <= wdata[14:12];
+      end
+    end
+  end
+
+  // byte 2
+  always_ff @(posedge lane_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      subordinate_bus <= 8'd0;
+      mem_limit_low <= 4'd0;
+      pref_limit_low <= 4'd0;
+      bc_parity <= 1'b0;
+      bc_serr <= 1'b0;
+      bc_master_abort_mode <= 1'b0;
+      bc_sbr <= 1'b0;
+    end else begin
+      if (write_to(cfg_reg[5:0], 6'h06)) begin
+        subordinate_bus <= wdata[23:16];
+      end
+      if (write_to(cfg_reg[5:0], 6'h08)) begin
+        mem_limit_low <= wdata[23:20];
+      end
+      if (write_to(cfg_reg[5:0], 6'h09)) begin
+        pref_limit_low <= wdata[23:20];
+      end
+      if (write_to(cfg_reg[5:0], 6'h0f)) begin
+        bc_parity <= wdata[16];
+        bc_serr <= wdata[17];
+        bc_master_abort_mode <= wdata[21];
+        bc_sbr <= wdata[22];
+      end
+    end
+  end
+
+  // byte 3
+  always_ff @(posedge lane_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      sec_latency <= 8'd0;
+      mem_limit_high <= 8'd0;
+      pref_limit_high <= 8'd0;
+      bc_discard_serr <= 1'b0;
+    end else begin
+      if (write_to(cfg_reg[5:0], 6'h06)) begin
+        sec_latency <= wdata[31:24];
+      end
+      if (write_to(cfg_reg[5:0], 6'h08)) begin
+        mem_limit_high <= wdata[31:24];
+      end
+      if (write_to(cfg_reg[5:0], 6'h09)) begin
+        pref_limit_high <= wdata[31:24];
+      end
+      if (write_to(cfg_reg[5:0], 6'h0f)) begin
+        bc_discard_serr <= wdata[27];
       end
     end
   end
@@ -265,14 +352,6 @@ module cfg_space
     .d     ({mst_evt_toggle, tgt_evt_toggle, serr_toggle}),
     .q     (pci_toggle_sync)
   );
-
-  always_ff @(posedge clk or negedge perst_n) begin
-    if (!perst_n) begin
-      pci_toggle_seen <= 6'd0;
-    end else begin
-      pci_toggle_seen <= pci_toggle_sync;
-    end
-  end
 
   assign pci_evt = pci_toggle_sync ^ pci_toggle_seen;
 
@@ -290,7 +369,30 @@ module cfg_space
                                           || (discard_evt && bc_discard_serr));
   assign fatal_now = send_fatal && (malformed_evt || (pci_evt[0] && bc_serr));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // status and event clock
+  logic event_any;
+  logic status_clk;
+
+  assign event_any = ur_posted_evt || ur_np_evt || malformed_evt || poisoned_evt || poisoned_cpl_evt || ucpl_evt
+                     || cpl_ur_evt || cpl_ca_evt || ca_sent_evt || discard_evt || cpl_timeout_evt || unexp_cpl_evt
+                     || (pci_evt != 6'd0);
+
+  clock_gate u_status_gate (
+    .clk     (clk),
+    .en      (event_any || wr || err_cor_req || err_nonfatal_req || err_fatal_req),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge perst_n) begin
+    if (!perst_n) begin
+      pci_toggle_seen <= 6'd0;
+    end else begin
+      pci_toggle_seen <= pci_toggle_sync;
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       err_cor_req <= 1'b0;
       err_nonfatal_req <= 1'b0;
@@ -322,7 +424,7 @@ module cfg_space
   assign sec_status_clear = (wr && write_to(cfg_reg[5:0], 6'h07)) ? {wdata[31:27], wdata[24]} : 6'd0;
   assign dev_status_clear = (wr && write_to(cfg_reg[5:0], 6'h16)) ? wdata[19:16] : 4'd0;
 
-  always_ff @(posedge clk or negedge perst_n) begin
+  always_ff @(posedge status_clk or negedge perst_n) begin
     if (!perst_n) begin
       status_err <= 6'd0;
       sec_status_err <= 6'd0;
@@ -378,10 +480,19 @@ module cfg_space
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (cfg_req),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= 32'd0;
-    end else if (cfg_req) begin
+    end else begin
       cfg_rdata <= read_value;
     end
   end
@@ -400,14 +511,26 @@ module cfg_space
   assign {cfgx_mem_base, cfgx_mem_limit, cfgx_pref_base, cfgx_pref_limit, cfgx_io_base, cfgx_io_limit, cfgx_bme,
           cfgx_parity_resp, cfgx_serr_en, cfgx_master_abort_mode, cfgx_sec_latency, cfgx_cache_line} = published;
 
-  always_ff @(posedge clk or negedge perst_n) begin
+  logic changed;
+  logic publish_clk;
+
+  assign changed = live != published;
+
+  clock_gate u_publish_gate (
+    .clk     (clk),
+    .en      (changed || hold != 5'd0),
+    .test_en (scan_en),
+    .gclk    (publish_clk)
+  );
+
+  always_ff @(posedge publish_clk or negedge perst_n) begin
     if (!perst_n) begin
       published <= '0;
       cfgx_toggle <= 1'b0;
       hold <= 5'd0;
     end else if (hold != 5'd0) begin
       hold <= hold - 5'd1;
-    end else if (live != published && rst_n) begin
+    end else if (changed && rst_n) begin
       published <= live;
       cfgx_toggle <= !cfgx_toggle;
       hold <= 5'd31;

@@ -4,6 +4,7 @@ module dll_rx
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mps_256,
+  input  logic        scan_en,
   input  logic        link_down,
 
   input  logic        mac_rx_valid,
@@ -62,6 +63,17 @@ module dll_rx
   localparam logic [7:0] ACK_LIMIT_128 = 8'd112;
   localparam logic [7:0] ACK_LIMIT_256 = 8'd200;
 
+  // Every gate is open through reset, because a simulator applies a reset held from time zero only at a clock edge.
+  logic reset_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_recent <= 1'b1;
+    end else begin
+      reset_recent <= 1'b0;
+    end
+  end
+
   dl_state_t dl_state;
   logic      receiving;
 
@@ -95,18 +107,96 @@ module dll_rx
   logic        end_symbol;
   logic        edb_symbol;
   logic [11:0] next_rcv_seq;
+  logic        sdp_start;
+  logic        stp_start;
+  logic        dllp_broken;
+  logic        tlp_broken;
 
   assign pair = {previous_byte, mac_rx_data[7:0]};
   assign word_clean = mac_rx_valid && !mac_rx_error && !mac_rx_datak[0];
   assign end_symbol = mac_rx_datak[1] && mac_rx_data[15:8] == SYM_END;
   assign edb_symbol = mac_rx_datak[1] && mac_rx_data[15:8] == SYM_EDB;
 
+  assign sdp_start = mac_rx_valid && !mac_rx_error && mac_rx_datak == 2'b01 && mac_rx_data[7:0] == SYM_SDP;
+  assign stp_start = mac_rx_valid && !mac_rx_error && mac_rx_datak == 2'b01 && mac_rx_data[7:0] == SYM_STP;
+  assign dllp_broken = !word_clean || (mac_rx_datak[1] && dllp_word != 2'd3);
+  assign tlp_broken = !word_clean || (mac_rx_datak[1] && !end_symbol && !edb_symbol);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parse_state <= PARSE_IDLE;
+      dllp_done <= 1'b0;
+    end else begin
+      dllp_done <= 1'b0;
+      case (parse_state)
+        PARSE_DLLP: begin
+          if (dllp_broken) begin
+            parse_state <= PARSE_IDLE;
+          end else if (dllp_word == 2'd3) begin
+            dllp_done <= end_symbol;
+            parse_state <= PARSE_IDLE;
+          end
+        end
+
+        PARSE_TLP: begin
+          if (tlp_broken || end_symbol || edb_symbol) begin
+            parse_state <= PARSE_IDLE;
+          end
+        end
+
+        default: begin
+          if (sdp_start) begin
+            parse_state <= PARSE_DLLP;
+          end else if (stp_start) begin
+            parse_state <= PARSE_TLP;
+          end
+        end
+      endcase
+    end
+  end
+
+  // dllp bytes
+  logic dllp_clk;
+
+  clock_gate u_dllp_gate (
+    .clk     (clk),
+    .en      (reset_recent || parse_state == PARSE_DLLP || sdp_start),
+    .test_en (scan_en),
+    .gclk    (dllp_clk)
+  );
+
+  always_ff @(posedge dllp_clk or negedge rst_n) begin
+    if (!rst_n) begin
       dllp_word <= '0;
       dllp_bytes <= '0;
-      dllp_done <= 1'b0;
+    end else if (parse_state == PARSE_DLLP) begin
+      dllp_word <= dllp_word + 2'd1;
+      if (!dllp_broken) begin
+        case (dllp_word)
+          2'd1: dllp_bytes[39:24] <= {mac_rx_data[7:0], mac_rx_data[15:8]};
+          2'd2: dllp_bytes[23:8] <= {mac_rx_data[7:0], mac_rx_data[15:8]};
+          default: dllp_bytes[7:0] <= mac_rx_data[7:0];
+        endcase
+      end
+    end else if (parse_state != PARSE_TLP && sdp_start) begin
+      dllp_word <= 2'd1;
+      dllp_bytes[47:40] <= mac_rx_data[15:8];
+    end
+  end
+
+  // tlp words, sequence number and lcrc
+  // The single-cycle flags keep the gate open for the cycle that clears them.
+  logic tlp_clk;
+
+  clock_gate u_tlp_gate (
+    .clk     (clk),
+    .en      (reset_recent || parse_state == PARSE_TLP || stp_start || tlp_finished || tlp_aborted || rx_tlp_valid),
+    .test_en (scan_en),
+    .gclk    (tlp_clk)
+  );
+
+  always_ff @(posedge tlp_clk or negedge rst_n) begin
+    if (!rst_n) begin
       previous_byte <= '0;
       seq_phase <= 1'b0;
       low_half <= 1'b0;
@@ -129,92 +219,59 @@ module dll_rx
       rx_tlp_sop <= 1'b0;
       rx_tlp_data <= '0;
     end else begin
-      dllp_done <= 1'b0;
       tlp_finished <= 1'b0;
       tlp_aborted <= 1'b0;
       rx_tlp_valid <= 1'b0;
       rx_tlp_sop <= 1'b0;
 
-      case (parse_state)
-        PARSE_DLLP: begin
-          dllp_word <= dllp_word + 2'd1;
-          if (!word_clean || (mac_rx_datak[1] && dllp_word != 2'd3)) begin
-            parse_state <= PARSE_IDLE;
+      if (parse_state == PARSE_TLP) begin
+        if (tlp_broken) begin
+          tlp_aborted <= 1'b1;
+        end else begin
+          crc <= lcrc_halfword(crc, pair);
+          previous_byte <= mac_rx_data[15:8];
+          if (seq_phase) begin
+            seq_phase <= 1'b0;
+            tlp_seq <= pair[11:0];
+            forward <= receiving && pair[11:0] == next_rcv_seq;
+          end else if (!low_half) begin
+            dw_high <= pair;
+            low_half <= 1'b1;
           end else begin
-            case (dllp_word)
-              2'd1: dllp_bytes[39:24] <= {mac_rx_data[7:0], mac_rx_data[15:8]};
-              2'd2: dllp_bytes[23:8] <= {mac_rx_data[7:0], mac_rx_data[15:8]};
-              default: begin
-                dllp_bytes[7:0] <= mac_rx_data[7:0];
-                dllp_done <= end_symbol;
-                parse_state <= PARSE_IDLE;
-              end
-            endcase
-          end
-        end
-
-        PARSE_TLP: begin
-          if (!word_clean || (mac_rx_datak[1] && !end_symbol && !edb_symbol)) begin
-            parse_state <= PARSE_IDLE;
-            tlp_aborted <= 1'b1;
-          end else begin
-            crc <= lcrc_halfword(crc, pair);
-            previous_byte <= mac_rx_data[15:8];
-            if (seq_phase) begin
-              seq_phase <= 1'b0;
-              tlp_seq <= pair[11:0];
-              forward <= receiving && pair[11:0] == next_rcv_seq;
-            end else if (!low_half) begin
-              dw_high <= pair;
-              low_half <= 1'b1;
-            end else begin
-              low_half <= 1'b0;
-              held_dw <= {dw_high, pair};
-              held_valid <= 1'b1;
-              if (dw_count != 11'h7FF) begin
-                dw_count <= dw_count + 11'd1;
-              end
-              if (dw_count == 11'd0) begin
-                header_format <= dw_high[14:13];
-                header_digest <= pair[15];
-                header_length <= pair[9:0];
-              end
-              if (held_valid && forward) begin
-                rx_tlp_valid <= 1'b1;
-                rx_tlp_sop <= !sop_sent;
-                rx_tlp_data <= held_dw;
-                sop_sent <= 1'b1;
-              end
+            low_half <= 1'b0;
+            held_dw <= {dw_high, pair};
+            held_valid <= 1'b1;
+            if (dw_count != 11'h7FF) begin
+              dw_count <= dw_count + 11'd1;
             end
-            if (end_symbol || edb_symbol) begin
-              parse_state <= PARSE_IDLE;
-              tlp_finished <= 1'b1;
-              tlp_nullify <= edb_symbol;
-              framing_ok <= low_half && !seq_phase && dw_count >= 11'd3;
+            if (dw_count == 11'd0) begin
+              header_format <= dw_high[14:13];
+              header_digest <= pair[15];
+              header_length <= pair[9:0];
+            end
+            if (held_valid && forward) begin
+              rx_tlp_valid <= 1'b1;
+              rx_tlp_sop <= !sop_sent;
+              rx_tlp_data <= held_dw;
+              sop_sent <= 1'b1;
             end
           end
-        end
-
-        default: begin
-          if (mac_rx_valid && !mac_rx_error && mac_rx_datak == 2'b01) begin
-            if (mac_rx_data[7:0] == SYM_SDP) begin
-              parse_state <= PARSE_DLLP;
-              dllp_word <= 2'd1;
-              dllp_bytes[47:40] <= mac_rx_data[15:8];
-            end else if (mac_rx_data[7:0] == SYM_STP) begin
-              parse_state <= PARSE_TLP;
-              previous_byte <= mac_rx_data[15:8];
-              seq_phase <= 1'b1;
-              low_half <= 1'b0;
-              held_valid <= 1'b0;
-              dw_count <= '0;
-              forward <= 1'b0;
-              sop_sent <= 1'b0;
-              crc <= '1;
-            end
+          if (end_symbol || edb_symbol) begin
+            tlp_finished <= 1'b1;
+            tlp_nullify <= edb_symbol;
+            framing_ok <= low_half && !seq_phase && dw_count >= 11'd3;
           end
         end
-      endcase
+      end else if (parse_state != PARSE_DLLP && stp_start) begin
+        previous_byte <= mac_rx_data[15:8];
+        seq_phase <= 1'b1;
+        low_half <= 1'b0;
+        held_valid <= 1'b0;
+        dw_count <= '0;
+        forward <= 1'b0;
+        sop_sent <= 1'b0;
+        crc <= '1;
+      end
     end
   end
 
@@ -264,7 +321,17 @@ module dll_rx
 
   assign ack_limit = mps_256 ? ACK_LIMIT_256 : ACK_LIMIT_128;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The ack timer is cleared whenever no ack is pending.
+  logic ack_clk;
+
+  clock_gate u_ack_gate (
+    .clk     (clk),
+    .en      (reset_recent || dl_state == DL_INACTIVE || tlp_finished || tlp_aborted || ack_pending || acknak_sent),
+    .test_en (scan_en),
+    .gclk    (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_rcv_seq <= '0;
       acknak_seq <= 12'hFFF;
@@ -346,17 +413,42 @@ module dll_rx
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_ack_valid <= 1'b0;
+    end else begin
+      rx_ack_valid <= dllp_good && receiving && (dllp_type == DLLP_ACK || dllp_type == DLLP_NAK);
+    end
+  end
+
+  // The transmitter reads the kind and sequence number only with rx_ack_valid.
+  logic ack_report_clk;
+
+  clock_gate u_ack_report_gate (
+    .clk     (clk),
+    .en      (reset_recent || dllp_done),
+    .test_en (scan_en),
+    .gclk    (ack_report_clk)
+  );
+
+  always_ff @(posedge ack_report_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rx_ack_nak <= 1'b0;
       rx_ack_seq <= '0;
     end else begin
-      rx_ack_valid <= dllp_good && receiving && (dllp_type == DLLP_ACK || dllp_type == DLLP_NAK);
       rx_ack_nak <= dllp_type == DLLP_NAK;
       rx_ack_seq <= {dllp_bytes[27:24], dllp_bytes[23:16]};
     end
   end
 
   // partner credits
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic credit_clk;
+
+  clock_gate u_credit_gate (
+    .clk     (clk),
+    .en      (reset_recent || dllp_done || dl_state == DL_INACTIVE),
+    .test_en (scan_en),
+    .gclk    (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fc_ph_limit <= '0;
       fc_pd_limit <= '0;

@@ -5,6 +5,7 @@ module dll_tx
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mps_256,
+  input  logic        scan_en,
   input  logic        link_up,
 
   input  logic        tx_tlp_valid,
@@ -62,6 +63,17 @@ module dll_tx
   // update fc every 30 us
   localparam logic [11:0] UPDATE_INTERVAL = 12'd3749;
 
+  // Every gate is open through reset, because a simulator applies a reset held from time zero only at a clock edge.
+  logic reset_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_recent <= 1'b1;
+    end else begin
+      reset_recent <= 1'b0;
+    end
+  end
+
   // replay buffer
   logic        rewind;
   logic        pop;
@@ -74,6 +86,7 @@ module dll_tx
   replay_buffer u_replay_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .dl_up        (dl_up),
     .tx_tlp_valid (tx_tlp_valid),
     .tx_tlp_sop   (tx_tlp_sop),
@@ -188,7 +201,17 @@ module dll_tx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The body and crc are read only with a candidate, and the group is clocked only when this cycle or the next has one.
+  logic candidate_clk;
+
+  clock_gate u_candidate_gate (
+    .clk     (clk),
+    .en      (reset_recent || choice != CAND_NONE || candidate != CAND_NONE),
+    .test_en (scan_en),
+    .gclk    (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate <= CAND_NONE;
       candidate_body <= '0;
@@ -243,19 +266,23 @@ module dll_tx
   assign lcrc = ~crc;
   assign tlp_done = advance && gen_state == GEN_LCRC2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // framing
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (reset_recent || mac_tx_valid || gen_state != GEN_IDLE || start_dllp || start_tlp),
+    .test_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       gen_state <= GEN_IDLE;
       mac_tx_valid <= 1'b0;
       mac_tx_data <= '0;
       mac_tx_datak <= '0;
       mac_tx_last <= 1'b0;
-      dllp_rest <= '0;
-      dllp_word <= '0;
-      current_dw <= '0;
-      current_last <= 1'b0;
-      pending_byte <= '0;
-      crc <= '1;
     end else if (advance) begin
       mac_tx_last <= 1'b0;
       mac_tx_datak <= 2'b00;
@@ -265,14 +292,10 @@ module dll_tx
           if (start_dllp) begin
             mac_tx_data <= {candidate_body[31:24], SYM_SDP};
             mac_tx_datak <= 2'b01;
-            dllp_rest <= {candidate_body[23:0], candidate_check};
-            dllp_word <= 2'd1;
             gen_state <= GEN_DLLP;
           end else if (start_tlp) begin
             mac_tx_data <= {4'h0, stream_seq[11:8], SYM_STP};
             mac_tx_datak <= 2'b01;
-            crc <= lcrc_halfword(32'hFFFFFFFF, {4'h0, stream_seq});
-            pending_byte <= stream_seq[7:0];
             gen_state <= GEN_TLP_ODD;
           end else begin
             mac_tx_valid <= 1'b0;
@@ -280,7 +303,6 @@ module dll_tx
         end
 
         GEN_DLLP: begin
-          dllp_word <= dllp_word + 2'd1;
           case (dllp_word)
             2'd1: mac_tx_data <= {dllp_rest[31:24], dllp_rest[39:32]};
             2'd2: mac_tx_data <= {dllp_rest[15:8], dllp_rest[23:16]};
@@ -295,16 +317,11 @@ module dll_tx
 
         GEN_TLP_ODD: begin
           mac_tx_data <= {head_data[31:24], pending_byte};
-          crc <= lcrc_halfword(crc, head_data[31:16]);
-          current_dw <= head_data[23:0];
-          current_last <= head_last;
           gen_state <= GEN_TLP_EVEN;
         end
 
         GEN_TLP_EVEN: begin
           mac_tx_data <= {current_dw[15:8], current_dw[23:16]};
-          crc <= lcrc_halfword(crc, current_dw[15:0]);
-          pending_byte <= current_dw[7:0];
           gen_state <= current_last ? GEN_LCRC0 : GEN_TLP_ODD;
         end
 
@@ -328,28 +345,92 @@ module dll_tx
     end
   end
 
+  // dllp words
+  logic dllp_clk;
+
+  clock_gate u_dllp_gate (
+    .clk     (clk),
+    .en      (reset_recent || start_dllp || gen_state == GEN_DLLP),
+    .test_en (scan_en),
+    .gclk    (dllp_clk)
+  );
+
+  always_ff @(posedge dllp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dllp_rest <= '0;
+      dllp_word <= '0;
+    end else if (advance) begin
+      if (start_dllp) begin
+        dllp_rest <= {candidate_body[23:0], candidate_check};
+        dllp_word <= 2'd1;
+      end else if (gen_state == GEN_DLLP) begin
+        dllp_word <= dllp_word + 2'd1;
+      end
+    end
+  end
+
+  // tlp words and lcrc
+  logic lcrc_clk;
+
+  clock_gate u_lcrc_gate (
+    .clk     (clk),
+    .en      (reset_recent || start_tlp || gen_state == GEN_TLP_ODD || gen_state == GEN_TLP_EVEN),
+    .test_en (scan_en),
+    .gclk    (lcrc_clk)
+  );
+
+  always_ff @(posedge lcrc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_dw <= '0;
+      current_last <= 1'b0;
+      pending_byte <= '0;
+      crc <= '1;
+    end else if (advance) begin
+      if (start_tlp) begin
+        crc <= lcrc_halfword(32'hFFFFFFFF, {4'h0, stream_seq});
+        pending_byte <= stream_seq[7:0];
+      end else if (gen_state == GEN_TLP_ODD) begin
+        crc <= lcrc_halfword(crc, head_data[31:16]);
+        current_dw <= head_data[23:0];
+        current_last <= head_last;
+      end else if (gen_state == GEN_TLP_EVEN) begin
+        crc <= lcrc_halfword(crc, current_dw[15:0]);
+        pending_byte <= current_dw[7:0];
+      end
+    end
+  end
+
   // An ack built before the last tlp arrived leaves the ack pending, so the newer sequence number still goes out.
   assign acknak_sent = start_ack_nak && (candidate == CAND_NAK || candidate_body[11:0] == acknak_seq);
   assign initfc_sent = start_dllp && candidate == CAND_INITFC && initfc_index == 2'd2;
 
   // flow control credits and updates
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       initfc_index <= '0;
+    end else if (start_dllp && candidate == CAND_INITFC) begin
+      initfc_index <= (initfc_index == 2'd2) ? 2'd0 : initfc_index + 2'd1;
+    end
+  end
+
+  logic credit_clk;
+
+  clock_gate u_credit_gate (
+    .clk     (clk),
+    .en      (reset_recent || cr_p_ret || cr_np_ret || cr_p_ret_q || cr_np_ret_q),
+    .test_en (scan_en),
+    .gclk    (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ph_allocated <= 8'(INIT_PH);
       pd_allocated <= 12'(INIT_PD);
       nph_allocated <= 8'(INIT_NPH);
       npd_allocated <= 12'(INIT_NPD);
-      update_p_pending <= 1'b0;
-      update_np_pending <= 1'b0;
-      update_count <= '0;
       cr_p_ret_q <= 1'b0;
       cr_np_ret_q <= 1'b0;
     end else begin
-      if (start_dllp && candidate == CAND_INITFC) begin
-        initfc_index <= (initfc_index == 2'd2) ? 2'd0 : initfc_index + 2'd1;
-      end
-
       if (cr_p_ret) begin
         ph_allocated <= ph_allocated + 8'd1;
         pd_allocated <= pd_allocated + {7'h00, cr_pd_ret};
@@ -358,7 +439,18 @@ module dll_tx
         nph_allocated <= nph_allocated + 8'd1;
         npd_allocated <= npd_allocated + {11'h000, cr_npd_ret};
       end
+      cr_p_ret_q <= cr_p_ret;
+      cr_np_ret_q <= cr_np_ret;
+    end
+  end
 
+  // update schedule, running whenever the link is up
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_p_pending <= 1'b0;
+      update_np_pending <= 1'b0;
+      update_count <= '0;
+    end else begin
       if (!dl_up || update_due) begin
         update_count <= '0;
       end else begin
@@ -366,8 +458,6 @@ module dll_tx
       end
 
       // Credits freed in the cycle before a send are missing from the candidate, so they keep the update pending.
-      cr_p_ret_q <= cr_p_ret;
-      cr_np_ret_q <= cr_np_ret;
       if (cr_p_ret || cr_p_ret_q || (dl_up && update_due)) begin
         update_p_pending <= 1'b1;
       end else if (start_dllp && candidate == CAND_UPDATE_P) begin
@@ -407,7 +497,18 @@ module dll_tx
   assign replay_start = (ack_in_window && rx_ack_nak && remaining_after_ack) ||
     (!ack_progress && timer_expired);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A stopped replay timer always holds zero, and only acks, sends and replays can start it.
+  logic replay_clk;
+
+  clock_gate u_replay_gate (
+    .clk     (clk),
+    .en      (reset_recent || rx_ack_valid || timer_running || start_tlp || tlp_done || replay_pending || rewind ||
+              retrain_request),
+    .test_en (scan_en),
+    .gclk    (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
     if (!rst_n) begin
       ackd_seq <= 12'hFFF;
       next_transmit_seq <= '0;
@@ -474,7 +575,7 @@ module dll_tx
   // the physical layer takes every word once a packet has begun
   logic packet_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_open <= 1'b0;
     end else if (mac_tx_valid && mac_tx_ready) begin

@@ -47,16 +47,7 @@ module dt_queue
   // 1024 ticks of 32 pci clocks after the first tick make 2^15 clocks
   localparam logic [10:0] DISCARD_TICKS = 11'd1024;
 
-  // core activity level
   logic core_active;
-
-  always_ff @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      core_active <= 1'b0;
-    else
-      core_active <= 1'b1;
-  end
-
   logic queue_active;
 
   assign queue_active = core_active && !pci_in_reset_core;
@@ -83,27 +74,7 @@ module dt_queue
     .q     (tick_sync)
   );
 
-  always_ff @(posedge pclk or negedge core_perst_n) begin
-    if (!core_perst_n)
-      tick_last <= 1'b0;
-    else
-      tick_last <= tick_sync;
-  end
-
   assign pci_tick = tick_sync ^ tick_last;
-
-  // completion timeout prescaler
-  logic [PRESCALE_WIDTH-1:0] prescale_count;
-  logic cpl_tick;
-
-  always_ff @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      prescale_count <= '0;
-    else
-      prescale_count <= prescale_count + 1'b1;
-  end
-
-  assign cpl_tick = &prescale_count;
 
   // lookup capture
   // The request fields and both toggles are cleared by perst only. Every request toggle then gets exactly one answer,
@@ -122,7 +93,49 @@ module dt_queue
 
   assign lookup_capture = !lookup_pending && request_sync != request_seen;
 
-  always_ff @(posedge pclk or negedge core_perst_n) begin
+  // lookup control, discard tick and timeout prescaler
+  logic waiting_any;
+  logic control_clk;
+
+  assign waiting_any = entry_waiting != '0;
+
+  clock_gate u_control_gate (
+    .clk     (pclk),
+    .en      (lookup_pending || request_sync != request_seen || pci_tick || !core_active || waiting_any),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  // completion timeout prescaler
+  // The prescaler stops while no entry waits for a completion. Every waiting entry then still sees a tick every 1024
+  // cycles, because the prescaler runs for the whole of its wait.
+  logic [PRESCALE_WIDTH-1:0] prescale_count;
+  logic cpl_tick;
+
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      prescale_count <= '0;
+    else if (waiting_any)
+      prescale_count <= prescale_count + 1'b1;
+  end
+
+  assign cpl_tick = &prescale_count;
+
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_active <= 1'b0;
+    else
+      core_active <= 1'b1;
+  end
+
+  always_ff @(posedge control_clk or negedge core_perst_n) begin
+    if (!core_perst_n)
+      tick_last <= 1'b0;
+    else
+      tick_last <= tick_sync;
+  end
+
+  always_ff @(posedge control_clk or negedge core_perst_n) begin
     if (!core_perst_n) begin
       request_seen <= 1'b0;
       lookup_pending <= 1'b0;
@@ -243,7 +256,7 @@ module dt_queue
     end
   end
 
-  always_ff @(posedge pclk or negedge core_perst_n) begin
+  always_ff @(posedge control_clk or negedge core_perst_n) begin
     if (!core_perst_n) begin
       lk_rsp_toggle <= 1'b0;
       lk_rsp_kind <= LK_RETRY;
@@ -315,72 +328,97 @@ module dt_queue
     assign entry_cmd[e] = request_cmd;
     assign entry_be[e] = request_be;
 
-    always_ff @(posedge pclk or negedge core_rst_n) begin
+    // a free entry is clocked only to allocate, and a busy one only on the events that can move it
+    logic state_clk;
+    logic state_event;
+    logic [1:0] entry_state;
+    logic entry_orphan;
+    logic [10:0] entry_timer;
+    logic discard_pulse;
+    logic timeout_pulse;
+
+    assign state_event = lookup_go || pci_tick || pci_in_reset_core
+                         || (entry_waiting[e] && (entry_done[e] || entry_error[e] || cpl_tick));
+
+    clock_gate u_state_gate (
+      .clk     (pclk),
+      .en      (entry_alloc[e] || (entry_state != ENTRY_FREE && state_event) || discard_pulse || timeout_pulse),
+      .test_en (scan_en),
+      .gclk    (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        state[e] <= ENTRY_FREE;
-        orphan[e] <= 1'b0;
-        timer[e] <= '0;
-        discard_fire[e] <= 1'b0;
-        timeout_fire[e] <= 1'b0;
+        entry_state <= ENTRY_FREE;
+        entry_orphan <= 1'b0;
+        entry_timer <= '0;
+        discard_pulse <= 1'b0;
+        timeout_pulse <= 1'b0;
       end else begin
-        discard_fire[e] <= 1'b0;
-        timeout_fire[e] <= 1'b0;
-        case (state[e])
+        discard_pulse <= 1'b0;
+        timeout_pulse <= 1'b0;
+        case (entry_state)
           ENTRY_FREE: begin
             if (entry_alloc[e]) begin
-              state[e] <= ENTRY_WAIT;
-              orphan[e] <= 1'b0;
-              timer[e] <= '0;
+              entry_state <= ENTRY_WAIT;
+              entry_orphan <= 1'b0;
+              entry_timer <= '0;
             end
           end
 
           // a completion that arrives with the timeout wins, since its data is good
           ENTRY_WAIT: begin
             if (entry_error[e]) begin
-              state[e] <= orphan[e] ? ENTRY_FREE : ENTRY_ERROR;
-              timer[e] <= '0;
+              entry_state <= entry_orphan ? ENTRY_FREE : ENTRY_ERROR;
+              entry_timer <= '0;
             end else if (entry_done[e]) begin
-              state[e] <= orphan[e] ? ENTRY_FREE : ENTRY_READY;
-              timer[e] <= '0;
+              entry_state <= entry_orphan ? ENTRY_FREE : ENTRY_READY;
+              entry_timer <= '0;
             end else if (timeout_now[e]) begin
-              state[e] <= orphan[e] ? ENTRY_FREE : ENTRY_ERROR;
-              timer[e] <= '0;
-              timeout_fire[e] <= 1'b1;
+              entry_state <= entry_orphan ? ENTRY_FREE : ENTRY_ERROR;
+              entry_timer <= '0;
+              timeout_pulse <= 1'b1;
             end else if (entry_issued[e] && cpl_tick) begin
-              timer[e] <= timer[e] + 1'b1;
+              entry_timer <= entry_timer + 1'b1;
             end
             if (pci_in_reset_core) begin
-              orphan[e] <= 1'b1;
+              entry_orphan <= 1'b1;
             end
           end
 
           // a retry that meets the discard timer wins and restarts it
           ENTRY_READY: begin
             if (pci_in_reset_core || release_now[e]) begin
-              state[e] <= ENTRY_FREE;
+              entry_state <= ENTRY_FREE;
             end else if (hit_now[e] && deliverable[e]) begin
-              timer[e] <= '0;
+              entry_timer <= '0;
             end else if (discard_now[e]) begin
-              state[e] <= ENTRY_FREE;
-              discard_fire[e] <= 1'b1;
+              entry_state <= ENTRY_FREE;
+              discard_pulse <= 1'b1;
             end else if (deliverable[e] && pci_tick) begin
-              timer[e] <= timer[e] + 1'b1;
+              entry_timer <= entry_timer + 1'b1;
             end
           end
 
           ENTRY_ERROR: begin
             if (pci_in_reset_core || hit_now[e] || release_now[e]) begin
-              state[e] <= ENTRY_FREE;
+              entry_state <= ENTRY_FREE;
             end else if (discard_now[e]) begin
-              state[e] <= ENTRY_FREE;
-              discard_fire[e] <= 1'b1;
+              entry_state <= ENTRY_FREE;
+              discard_pulse <= 1'b1;
             end else if (pci_tick) begin
-              timer[e] <= timer[e] + 1'b1;
+              entry_timer <= entry_timer + 1'b1;
             end
           end
         endcase
       end
     end
+
+    assign state[e] = entry_state;
+    assign orphan[e] = entry_orphan;
+    assign timer[e] = entry_timer;
+    assign discard_fire[e] = discard_pulse;
+    assign timeout_fire[e] = timeout_pulse;
   end
 
   // events

@@ -1,6 +1,7 @@
 module pci_arbiter (
   input  logic       pci_clk,
   input  logic       pci_rst_n,
+  input  logic       scan_en,
 
   input  logic [3:0] io_req_n_i,
   output logic [3:0] io_gnt_n_o,
@@ -37,7 +38,28 @@ module pci_arbiter (
   logic idle;
   logic start_missed;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // arbiter clock
+  // A bus parked on the bridge with no request and no transaction changes nothing here, because the parked grant also
+  // holds the start counter at zero.
+  logic arbiter_en;
+  logic arbiter_clk;
+
+  assign arbiter_en = io_req_n_i != 4'hf
+                      || req_q != 4'h0
+                      || bridge_req
+                      || bus_frame
+                      || bus_frame_q
+                      || grant != 5'b10000
+                      || grant_last != grant;
+
+  clock_gate u_arbiter_gate (
+    .clk     (pci_clk),
+    .en      (arbiter_en),
+    .test_en (scan_en),
+    .gclk    (arbiter_clk)
+  );
+
+  always_ff @(posedge arbiter_clk or negedge pci_rst_n) begin
     if (!pci_rst_n)
       req_q <= '0;
     else
@@ -100,7 +122,7 @@ module pci_arbiter (
 
   assign bridge_grant_next = grant_next[BRIDGE];
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge arbiter_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       grant <= '0;
       grant_last <= '0;
@@ -133,7 +155,7 @@ module pci_arbiter (
     end
   end
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge arbiter_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       bus_owner <= BRIDGE;
       last_start <= BRIDGE;

@@ -1,6 +1,7 @@
 module pci_config_shadow (
   input  logic        pci_clk,
   input  logic        pci_perst_n,
+  input  logic        scan_en,
 
   input  logic        cfgx_toggle,
   input  logic [11:0] cfgx_mem_base,
@@ -32,7 +33,19 @@ module pci_config_shadow (
     .q     (toggle_sync)
   );
 
-  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+  logic copy_en;
+  logic copy_clk;
+
+  assign copy_en = toggle_sync != toggle_seen;
+
+  clock_gate u_copy_gate (
+    .clk     (pci_clk),
+    .en      (copy_en),
+    .test_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge pci_perst_n) begin
     if (!pci_perst_n) begin
       toggle_seen <= 1'b0;
       mem_base <= '0;
@@ -42,7 +55,7 @@ module pci_config_shadow (
       bme <= 1'b0;
       parity_resp <= 1'b0;
       sec_latency <= '0;
-    end else if (toggle_sync != toggle_seen) begin
+    end else begin
       toggle_seen <= toggle_sync;
       mem_base <= cfgx_mem_base;
       mem_limit <= cfgx_mem_limit;

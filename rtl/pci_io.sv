@@ -94,22 +94,55 @@ module pci_io (
   assign bus_cbe_n = io_cbe_n_i;
 
   // input registers
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // AD and C/BE# are used only from the address phase and from data phases, which have FRAME# or IRDY# asserted. The
+  // parity check, PERR# and the SERR# edge detector keep the clock on until their flags have cleared.
+  logic perr_on;
+  logic perr_drive;
+  logic serr_q;
+  logic serr_last;
+  logic sample_en;
+  logic sample_clk;
+
+  assign sample_en = bus_frame
+                     || bus_irdy
+                     || !io_perr_n_i
+                     || bus_frame_q
+                     || bus_irdy_q
+                     || bus_perr_q
+                     || data_parity_error
+                     || perr_drive
+                     || serr_q
+                     || serr_last;
+
+  clock_gate u_sample_gate (
+    .clk     (pci_clk),
+    .en      (sample_en),
+    .test_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       bus_frame_q <= 1'b0;
       bus_irdy_q <= 1'b0;
       bus_ad_q <= '0;
       bus_cbe_n_q <= '1;
       bus_perr_q <= 1'b0;
-      int_n_q <= '1;
     end else begin
       bus_frame_q <= bus_frame;
       bus_irdy_q <= bus_irdy;
       bus_ad_q <= io_ad_i;
       bus_cbe_n_q <= io_cbe_n_i;
       bus_perr_q <= !io_perr_n_i;
-      int_n_q <= io_int_n_i;
     end
+  end
+
+  // INTx# is asynchronous, so it is sampled on the free-running clock and kept out of every gate enable.
+  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n)
+      int_n_q <= '1;
+    else
+      int_n_q <= io_int_n_i;
   end
 
   // parking
@@ -136,8 +169,33 @@ module pci_io (
 
   assign cbe_on_bus = cbe_drive ? cbe_n_out : io_cbe_n_i;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // drive clock
+  // The target can claim only with FRAME# in the input register and the master starts through mst_frame_oe_next, and
+  // each keeps its control enables set until it is done. The clock runs two more cycles after the last activity or
+  // park change, so AD and C/BE# reach their parked values and PAR follows them.
+  logic drive_active;
+  logic [1:0] settle;
+  logic drive_en;
+  logic drive_clk;
+
+  assign drive_active = mst_frame_oe_next
+                        || frame_drive
+                        || irdy_drive
+                        || bus_frame_q
+                        || ctl_target_drive
+                        || park != ad_drive;
+  assign drive_en = drive_active || settle != 2'b00;
+
+  clock_gate u_drive_gate (
+    .clk     (pci_clk),
+    .en      (drive_en),
+    .test_en (scan_en),
+    .gclk    (drive_clk)
+  );
+
+  always_ff @(posedge drive_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
+      settle <= '0;
       ad_out <= '0;
       ad_drive <= 1'b0;
       cbe_n_out <= '0;
@@ -153,6 +211,7 @@ module pci_io (
       stop_on <= 1'b0;
       devsel_on <= 1'b0;
     end else begin
+      settle <= {settle[0], drive_active};
       ad_drive <= mst_ad_oe_next || tgt_ad_oe_next || park;
       if (mst_ad_load) begin
         ad_out <= mst_ad;
@@ -191,13 +250,11 @@ module pci_io (
   // data parity check
   logic receive_q;
   logic parity_error_now;
-  logic perr_on;
-  logic perr_drive;
 
   assign parity_mismatch = ^{bus_ad_q, bus_cbe_n_q, io_par_i};
   assign parity_error_now = receive_q && parity_mismatch;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge sample_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       receive_q <= 1'b0;
       data_parity_error <= 1'b0;
@@ -212,20 +269,23 @@ module pci_io (
   end
 
   // system error input
-  logic serr_q;
-  logic serr_last;
-
+  // SERR# is open drain and rises slowly on its pull-up, so its first register stays on the free-running clock and the
+  // pad reaches no gate enable.
   always_ff @(posedge pci_clk or negedge pci_rst_n) begin
-    if (!pci_rst_n) begin
+    if (!pci_rst_n)
       serr_q <= 1'b0;
-      serr_last <= 1'b0;
-    end else begin
+    else
       serr_q <= !io_serr_n_i;
-      serr_last <= serr_q;
-    end
   end
 
-  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+  always_ff @(posedge sample_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n)
+      serr_last <= 1'b0;
+    else
+      serr_last <= serr_q;
+  end
+
+  always_ff @(posedge sample_clk or negedge pci_perst_n) begin
     if (!pci_perst_n)
       serr_toggle <= 1'b0;
     else if (serr_q && !serr_last)

@@ -4,6 +4,7 @@ module pci_master
   input  logic        pci_clk,
   input  logic        pci_rst_n,
   input  logic        pci_perst_n,
+  input  logic        scan_en,
   input  logic [7:0]  sec_latency,
   input  logic        parity_resp,
 
@@ -315,7 +316,40 @@ module pci_master
   assign retire_posted = finish && job_posted && (result != RESULT_PARTIAL || job_cancel);
   assign request_end = finish && !job_posted && result != RESULT_PARTIAL;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // transaction clock
+  // A request's registers clear when mreq_valid falls, and the parity flags run up to three clocks past the
+  // transaction, so both keep the clock on. The clock count is not used in IDLE and may stop there.
+  logic [1:0] rq_status;
+  logic rd_q;
+  logic [7:0] rd_index;
+  logic rd_q2;
+  logic write_q1;
+  logic write_q2;
+  logic write_q3;
+  logic transaction_en;
+  logic transaction_clk;
+
+  assign transaction_en = state != IDLE
+                          || rd_avail
+                          || mreq_valid
+                          || holdoff != 2'd0
+                          || rd_done
+                          || rq_sent != 9'd0
+                          || rq_result_valid
+                          || rq_finished
+                          || rd_q2
+                          || write_q1
+                          || write_q2
+                          || write_q3;
+
+  clock_gate u_transaction_gate (
+    .clk     (pci_clk),
+    .en      (transaction_en),
+    .test_en (scan_en),
+    .gclk    (transaction_clk)
+  );
+
+  always_ff @(posedge transaction_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       state <= IDLE;
       job_posted <= 1'b0;
@@ -357,7 +391,19 @@ module pci_master
   end
 
   // posted write progress
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  logic posted_en;
+  logic posted_clk;
+
+  assign posted_en = rd_avail || rd_done || (state == DATA && job_posted);
+
+  clock_gate u_posted_gate (
+    .clk     (pci_clk),
+    .en      (posted_en),
+    .test_en (scan_en),
+    .gclk    (posted_clk)
+  );
+
+  always_ff @(posedge posted_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       pw_sent <= '0;
       pw_pulled <= '0;
@@ -377,7 +423,7 @@ module pci_master
     end
   end
 
-  always_ff @(posedge pci_clk) begin
+  always_ff @(posedge posted_clk) begin
     if (skid_pop) begin
       skid[0] <= skid[1];
       skid[1] <= skid[2];
@@ -390,15 +436,11 @@ module pci_master
   // request progress and result
   // The result of a request is handed back only when the target has committed every posted write it took before, so
   // the completion's record of the upstream buffer covers them.
-  logic [1:0] rq_status;
-  logic rd_q;
-  logic [7:0] rd_index;
-
   assign mreq_done = rq_result_valid && !target_writes_pending && mreq_valid;
   assign mreq_status = rq_status;
   assign mreq_len_done = rq_sent;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge transaction_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       rq_sent <= '0;
       rq_result_valid <= 1'b0;
@@ -408,7 +450,9 @@ module pci_master
       rd_index <= '0;
     end else begin
       rd_q <= mst_receive;
-      rd_index <= rq_sent[7:0];
+      if (mst_receive) begin
+        rd_index <= rq_sent[7:0];
+      end
       if (!mreq_valid) begin
         rq_sent <= '0;
         rq_result_valid <= 1'b0;
@@ -438,13 +482,9 @@ module pci_master
   // status events
   // A read parity error is reported by pci_io two clocks after the transfer, and a target's PERR# for written data
   // is sampled three clocks after it.
-  logic rd_q2;
-  logic write_q1;
-  logic write_q2;
-  logic write_q3;
   logic data_parity_event;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge transaction_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       rd_q2 <= 1'b0;
       write_q1 <= 1'b0;
@@ -460,7 +500,7 @@ module pci_master
 
   assign data_parity_event = parity_resp && ((rd_q2 && data_parity_error) || (write_q3 && bus_perr_q));
 
-  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+  always_ff @(posedge transaction_clk or negedge pci_perst_n) begin
     if (!pci_perst_n) begin
       mst_evt_toggle <= '0;
     end else begin

@@ -1,6 +1,7 @@
 module pci_post_writer (
   input  logic        pci_clk,
   input  logic        pci_rst_n,
+  input  logic        scan_en,
 
   input  logic        transfer,
   input  logic        burst_first,
@@ -54,7 +55,31 @@ module pci_post_writer (
   logic push_q;
   logic new_entry_q;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // writer clock
+  // The buffer closing (wr_open low) clears the queue and the entry count, and a commit shows up as a change of
+  // wr_count after the entry has closed.
+  logic [2:0] queue_count;
+  logic head_valid;
+  logic entry_open;
+  logic [3:0] count_last;
+  logic writer_en;
+  logic writer_clk;
+
+  assign writer_en = burst_active
+                     || push_q
+                     || head_valid
+                     || entry_open
+                     || !wr_open
+                     || wr_count != count_last;
+
+  clock_gate u_writer_gate (
+    .clk     (pci_clk),
+    .en      (writer_en),
+    .test_en (scan_en),
+    .gclk    (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       prev_be <= '0;
       entry_single <= 1'b0;
@@ -64,9 +89,9 @@ module pci_post_writer (
       if (transfer) begin
         prev_be <= be_now;
         entry_single <= new_entry_now;
+        new_entry_q <= new_entry_now;
       end
       push_q <= transfer && wr_open;
-      new_entry_q <= new_entry_now;
     end
   end
 
@@ -76,22 +101,37 @@ module pci_post_writer (
   logic [DEPTH-1:0] queue_new;
   logic [1:0] queue_write;
   logic [1:0] queue_read;
-  logic [2:0] queue_count;
-  logic head_valid;
   logic head_new;
   logic pop;
 
   assign head_valid = queue_count != 3'd0;
   assign head_new = queue_new[queue_read];
 
-  always_ff @(posedge pci_clk) begin
-    if (push_q) begin
-      queue_data[queue_write] <= bus_ad_q;
-      queue_be[queue_write] <= ~bus_cbe_n_q;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_write;
+    logic slot_clk;
+    logic [31:0] data;
+    logic [3:0] be;
+
+    assign slot_write = push_q && queue_write == 2'(i);
+
+    clock_gate u_slot_gate (
+      .clk     (pci_clk),
+      .en      (slot_write),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data <= bus_ad_q;
+      be <= ~bus_cbe_n_q;
     end
+
+    assign queue_data[i] = data;
+    assign queue_be[i] = be;
   end
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge writer_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       queue_new <= '0;
       queue_write <= '0;
@@ -115,7 +155,6 @@ module pci_post_writer (
 
   // buffer write port
   // A new entry costs one cycle for the commit of the open one, then starts and takes its first word together.
-  logic entry_open;
   logic entry_has_word;
   logic entry_multi;
   logic [3:0] last_be;
@@ -133,7 +172,7 @@ module pci_post_writer (
   // The last byte enables are known only when the entry ends, and a single word entry carries none.
   assign wr_last_be = entry_multi ? last_be : 4'b0000;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge writer_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       entry_open <= 1'b0;
       entry_has_word <= 1'b0;
@@ -165,7 +204,6 @@ module pci_post_writer (
   // Entries are counted from the moment a data phase needs one until the buffer's commit count shows it, so every
   // data phase in flight is sure of a place even if each one needs an entry of its own.
   logic [3:0] pending;
-  logic [3:0] count_last;
   logic [3:0] used;
   logic [4:0] free;
   logic [2:0] queue_after;
@@ -174,7 +212,7 @@ module pci_post_writer (
   assign free = ENTRIES - {1'b0, used} - {1'b0, pending};
   assign queue_after = queue_count + 3'(push_q) + 3'(transfer);
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  always_ff @(posedge writer_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       pending <= '0;
       count_last <= '0;

@@ -5,6 +5,7 @@ module pci_target
   input  logic        pci_rst_n,
   input  logic        pci_perst_n,
   input  logic        core_in_reset_pci,
+  input  logic        scan_en,
 
   input  logic        cfgx_toggle,
   input  logic [11:0] cfgx_mem_base,
@@ -96,6 +97,7 @@ module pci_target
   pci_config_shadow u_shadow (
     .pci_clk          (pci_clk),
     .pci_perst_n      (pci_perst_n),
+    .scan_en          (scan_en),
     .cfgx_toggle      (cfgx_toggle),
     .cfgx_mem_base    (cfgx_mem_base),
     .cfgx_mem_limit   (cfgx_mem_limit),
@@ -178,6 +180,7 @@ module pci_target
   pci_post_writer u_writer (
     .pci_clk         (pci_clk),
     .pci_rst_n       (pci_rst_n),
+    .scan_en         (scan_en),
     .transfer        (write_transfer),
     .burst_first     (burst_first),
     .burst_active    (state == WRITE),
@@ -380,7 +383,22 @@ module pci_target
 
   assign tgt_receive = write_transfer;
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // transaction clock
+  // A claim needs FRAME# in the input register, and every later step has the state off IDLE. The event toggles also
+  // see the parity error flag, which can come two clocks after a transaction ends.
+  logic transaction_en;
+  logic transaction_clk;
+
+  assign transaction_en = bus_frame_q || frame_last || state != IDLE || data_parity_error;
+
+  clock_gate u_transaction_gate (
+    .clk     (pci_clk),
+    .en      (transaction_en),
+    .test_en (scan_en),
+    .gclk    (transaction_clk)
+  );
+
+  always_ff @(posedge transaction_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       state <= IDLE;
       frame_last <= 1'b0;
@@ -432,7 +450,19 @@ module pci_target
   end
 
   // lookup request registers
-  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+  logic lookup_en;
+  logic lookup_clk;
+
+  assign lookup_en = address_phase || state == TURN;
+
+  clock_gate u_lookup_gate (
+    .clk     (pci_clk),
+    .en      (lookup_en),
+    .test_en (scan_en),
+    .gclk    (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk or negedge pci_perst_n) begin
     if (!pci_perst_n) begin
       lk_req_toggle <= 1'b0;
       lk_op <= 1'b0;
@@ -462,7 +492,20 @@ module pci_target
   assign skid_pop = load_word && skid_count != 2'd0;
   assign skid_push = read_q && !(load_word && skid_count == 2'd0);
 
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
+  // A memory read issued in the last data phase lands in the skid buffer one clock later, in TURN or STOP_WAIT.
+  logic read_en;
+  logic read_clk;
+
+  assign read_en = state == READ_WAIT || state == READ_DATA || read_q;
+
+  clock_gate u_read_gate (
+    .clk     (pci_clk),
+    .en      (read_en),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       entry <= '0;
       deliver_dw <= '0;
@@ -519,7 +562,7 @@ module pci_target
 
   assign signaled_abort = state == READ_WAIT && response_here && lk_rsp_kind == LK_ABORT;
 
-  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+  always_ff @(posedge transaction_clk or negedge pci_perst_n) begin
     if (!pci_perst_n) begin
       tgt_evt_toggle <= '0;
     end else begin

@@ -4,6 +4,7 @@ module pipe_mac
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mbist_done,
+  input  logic        scan_en,
 
   output logic [15:0] pipe_tx_data,
   output logic [1:0]  pipe_tx_datak,
@@ -90,6 +91,18 @@ module pipe_mac
 
   ltssm_t state;
   ltssm_t state_next;
+  logic   ltssm_clk;
+
+  // Every gate is open through reset, because a simulator applies a reset held from time zero only at a clock edge.
+  logic reset_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_recent <= 1'b1;
+    end else begin
+      reset_recent <= 1'b0;
+    end
+  end
 
   // pipe input registers
   logic [15:0] rx_data_q;
@@ -154,20 +167,86 @@ module pipe_mac
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_lfsr <= 16'hFFFF;
-      word_raw <= '0;
+    end else if (rx_valid_q) begin
+      rx_lfsr <= rx_lfsr_next;
+    end
+  end
+
+  // receive activity
+  // A logical idle word is valid, error-free, without control symbols and zero once descrambled. The raw symbols are
+  // read only for control symbols and training sets, and a training set ends at most eight words after the word that
+  // holds its COM symbol.
+  localparam logic [3:0] RAW_WORDS = 4'd8;
+
+  logic       rx_idle;
+  logic [1:0] idle_run;
+  logic [3:0] raw_window;
+  logic       raw_needed;
+  logic       raw_staged;
+
+  assign rx_idle = rx_valid_q && !rx_status_q[2] && rx_datak_q == 2'b00 && rx_plain == 16'h0000;
+  assign raw_needed = rx_datak_q != 2'b00 || raw_window != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_run <= '0;
+      raw_window <= '0;
+      raw_staged <= 1'b0;
+    end else begin
+      if (!rx_idle) begin
+        idle_run <= '0;
+      end else if (idle_run != 2'd3) begin
+        idle_run <= idle_run + 2'd1;
+      end
+
+      if (rx_datak_q != 2'b00) begin
+        raw_window <= RAW_WORDS;
+      end else if (rx_valid_q && raw_window != 4'd0) begin
+        raw_window <= raw_window - 4'd1;
+      end
+
+      raw_staged <= raw_needed;
+    end
+  end
+
+  // The stage is not clocked when an idle word would replace an idle word.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .en      (reset_recent || !(rx_idle && idle_run != 2'd0)),
+    .test_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       word_data <= '0;
       word_k <= '0;
       word_valid <= 1'b0;
       word_error <= 1'b0;
     end else begin
-      if (rx_valid_q) begin
-        rx_lfsr <= rx_lfsr_next;
-      end
-      word_raw <= rx_data_q;
       word_data <= rx_plain;
       word_k <= rx_datak_q;
       word_valid <= rx_valid_q;
       word_error <= rx_status_q[2];
+    end
+  end
+
+  logic word_raw_clk;
+
+  clock_gate u_word_raw_gate (
+    .clk     (clk),
+    .en      (reset_recent || raw_needed),
+    .test_en (scan_en),
+    .gclk    (word_raw_clk)
+  );
+
+  always_ff @(posedge word_raw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_raw <= '0;
+    end else begin
+      word_raw <= rx_data_q;
     end
   end
 
@@ -197,14 +276,22 @@ module pipe_mac
   assign hi_start = word_k[1] && is_start(word_raw[15:8]);
   assign use_odd = lo_start ? 1'b0 : odd_offset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Three idle words in a row leave both the held byte and the aligned word idle.
+  logic aligned_clk;
+
+  clock_gate u_aligned_gate (
+    .clk     (clk),
+    .en      (reset_recent || idle_run != 2'd3),
+    .test_en (scan_en),
+    .gclk    (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_offset <= 1'b0;
-      held_raw <= '0;
       held_data <= '0;
       held_k <= 1'b0;
       held_error <= 1'b0;
-      aligned_raw <= '0;
       aligned_data <= '0;
       aligned_k <= '0;
       aligned_valid <= 1'b0;
@@ -213,22 +300,38 @@ module pipe_mac
       aligned_valid <= word_valid;
       if (word_valid) begin
         odd_offset <= hi_start ? 1'b1 : use_odd;
-        held_raw <= word_raw[15:8];
         held_data <= word_data[15:8];
         held_k <= word_k[1];
         held_error <= word_error;
         if (use_odd) begin
-          aligned_raw <= {word_raw[7:0], held_raw};
           aligned_data <= {word_data[7:0], held_data};
           aligned_k <= {word_k[0], held_k};
           aligned_error <= word_error || held_error;
         end else begin
-          aligned_raw <= word_raw;
           aligned_data <= word_data;
           aligned_k <= word_k;
           aligned_error <= word_error;
         end
       end
+    end
+  end
+
+  logic aligned_raw_clk;
+
+  clock_gate u_aligned_raw_gate (
+    .clk     (clk),
+    .en      (reset_recent || raw_staged),
+    .test_en (scan_en),
+    .gclk    (aligned_raw_clk)
+  );
+
+  always_ff @(posedge aligned_raw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_raw <= '0;
+      aligned_raw <= '0;
+    end else if (word_valid) begin
+      held_raw <= word_raw[15:8];
+      aligned_raw <= use_odd ? {word_raw[7:0], held_raw} : word_raw;
     end
   end
 
@@ -252,11 +355,34 @@ module pipe_mac
   logic        rx_lane_pad;
   logic [7:0]  rx_control;
   logic        eios_rx;
+  logic        com_received;
 
   assign ts_data_ok = aligned_valid && !aligned_error && aligned_k == 2'b00;
   assign ts_id_ok = ts_data_ok && aligned_raw[7:0] == ts_id && aligned_raw[15:8] == ts_id;
 
+  assign com_received = aligned_k[0] && aligned_raw[7:0] == SYM_COM;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ts_valid <= 1'b0;
+      eios_rx <= 1'b0;
+    end else begin
+      ts_valid <= aligned_valid && !com_received && ts_active && ts_index == 3'd7 && ts_id_ok;
+      eios_rx <= aligned_valid && com_received && !aligned_error && aligned_k[1] && aligned_raw[15:8] == SYM_IDL;
+    end
+  end
+
+  // The fields load only from a COM symbol to the end of its set, which outside training is one skip set.
+  logic parser_clk;
+
+  clock_gate u_parser_gate (
+    .clk     (clk),
+    .en      (reset_recent || com_received || ts_active),
+    .test_en (scan_en),
+    .gclk    (parser_clk)
+  );
+
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_index <= '0;
       ts_active <= 1'b0;
@@ -266,7 +392,6 @@ module pipe_mac
       ts_lane_pad <= 1'b0;
       ts_control <= '0;
       ts_id <= '0;
-      ts_valid <= 1'b0;
       ts_is_ts2 <= 1'b0;
       ts_inverted <= 1'b0;
       rx_link <= '0;
@@ -274,17 +399,13 @@ module pipe_mac
       rx_lane <= '0;
       rx_lane_pad <= 1'b0;
       rx_control <= '0;
-      eios_rx <= 1'b0;
     end else begin
-      ts_valid <= 1'b0;
-      eios_rx <= 1'b0;
       if (aligned_valid) begin
-        if (aligned_k[0] && aligned_raw[7:0] == SYM_COM) begin
+        if (com_received) begin
           ts_index <= 3'd1;
           ts_link <= aligned_raw[15:8];
           ts_link_pad <= aligned_k[1];
           ts_active <= !aligned_error && (!aligned_k[1] || aligned_raw[15:8] == SYM_PAD);
-          eios_rx <= !aligned_error && aligned_k[1] && aligned_raw[15:8] == SYM_IDL;
         end else if (ts_active) begin
           ts_index <= ts_index + 3'd1;
           case (ts_index)
@@ -305,7 +426,6 @@ module pipe_mac
             end
             3'd7: begin
               ts_active <= 1'b0;
-              ts_valid <= ts_id_ok;
               ts_is_ts2 <= ts_id == TS2_ID || ts_id == TS2_ID_INVERTED;
               ts_inverted <= ts_id == TS1_ID_INVERTED || ts_id == TS2_ID_INVERTED;
               rx_link <= ts_link;
@@ -335,7 +455,7 @@ module pipe_mac
     (!aligned_k[0] || aligned_raw[7:0] == SYM_COM || aligned_raw[7:0] == SYM_SKP) &&
     (!aligned_k[1] || aligned_raw[15:8] == SYM_COM || aligned_raw[15:8] == SYM_SKP);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ltssm_clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_rx_count <= '0;
     end else if (state_next != state) begin
@@ -413,6 +533,8 @@ module pipe_mac
   logic [1:0]  pick_skp;
   logic [1:0]  pick_scramble;
   logic        pick_elec_idle;
+  logic        pick_plain;
+  logic        picked_plain;
 
   logic [15:0] picked_data;
   logic [1:0]  picked_k;
@@ -509,40 +631,15 @@ module pipe_mac
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_in_packet <= 1'b0;
-      os_active <= 1'b0;
-      os_kind <= OS_TS;
-      os_index <= '0;
-      os_ts2 <= 1'b0;
-      os_lane_pad <= 1'b1;
-      os_control <= '0;
       skp_count <= '0;
       skp_due <= 1'b0;
-      picked_data <= '0;
-      picked_k <= '0;
-      picked_com <= '0;
-      picked_skp <= '0;
-      picked_scramble <= '0;
-      picked_elec_idle <= 1'b1;
+      picked_plain <= 1'b0;
     end else begin
       // A link layer held in reset can leave its packet unfinished, so a missing word also ends the packet.
       if (take_dll) begin
         tx_in_packet <= !mac_tx_last;
       end else if (!mac_tx_valid) begin
         tx_in_packet <= 1'b0;
-      end
-
-      if (pick_start_os) begin
-        os_active <= 1'b1;
-        os_kind <= pick_kind;
-        os_index <= 3'd1;
-        os_ts2 <= tx_mode == MODE_TS2;
-        os_lane_pad <= ts_lane_is_pad;
-        os_control <= ts_control_bits;
-      end else if (os_active) begin
-        os_index <= os_index + 3'd1;
-        if ((os_kind == OS_TS && os_index == 3'd7) || (os_kind != OS_TS && os_index == 3'd1)) begin
-          os_active <= 1'b0;
-        end
       end
 
       if (pick_start_os && pick_kind == OS_SKP) begin
@@ -557,6 +654,65 @@ module pipe_mac
         skp_count <= skp_count + 10'd1;
       end
 
+      picked_plain <= pick_plain;
+    end
+  end
+
+  // ordered set in progress
+  logic os_clk;
+
+  clock_gate u_os_gate (
+    .clk     (clk),
+    .en      (reset_recent || pick_start_os || os_active),
+    .test_en (scan_en),
+    .gclk    (os_clk)
+  );
+
+  always_ff @(posedge os_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      os_active <= 1'b0;
+      os_kind <= OS_TS;
+      os_index <= '0;
+      os_ts2 <= 1'b0;
+      os_lane_pad <= 1'b1;
+      os_control <= '0;
+    end else if (pick_start_os) begin
+      os_active <= 1'b1;
+      os_kind <= pick_kind;
+      os_index <= 3'd1;
+      os_ts2 <= tx_mode == MODE_TS2;
+      os_lane_pad <= ts_lane_is_pad;
+      os_control <= ts_control_bits;
+    end else if (os_active) begin
+      os_index <= os_index + 3'd1;
+      if ((os_kind == OS_TS && os_index == 3'd7) || (os_kind != OS_TS && os_index == 3'd1)) begin
+        os_active <= 1'b0;
+      end
+    end
+  end
+
+  // The register holds a logical idle word through L0 idle and is clocked only for other words and the first idle
+  // word after them.
+  logic picked_clk;
+
+  assign pick_plain = !take_dll && !os_active && !pick_start_os && tx_mode == MODE_DATA;
+
+  clock_gate u_picked_gate (
+    .clk     (clk),
+    .en      (reset_recent || !(pick_plain && picked_plain)),
+    .test_en (scan_en),
+    .gclk    (picked_clk)
+  );
+
+  always_ff @(posedge picked_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picked_data <= '0;
+      picked_k <= '0;
+      picked_com <= '0;
+      picked_skp <= '0;
+      picked_scramble <= '0;
+      picked_elec_idle <= 1'b1;
+    end else begin
       picked_data <= pick_data;
       picked_k <= pick_k;
       picked_com <= pick_com;
@@ -617,9 +773,15 @@ module pipe_mac
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_count <= '0;
-      state_us <= '0;
     end else begin
       tick_count <= tick ? 7'd0 : tick_count + 7'd1;
+    end
+  end
+
+  always_ff @(posedge ltssm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_us <= '0;
+    end else begin
       if (state_change || timer_restart) begin
         state_us <= '0;
       end else if (tick && state_us != 16'hFFFF) begin
@@ -845,8 +1007,18 @@ module pipe_mac
     end
   end
 
+  // In L0 the state can change only on a training set, an electrical idle set or input, or a retrain request. The
+  // state timer and the idle word count matter only outside L0 and are cleared on leaving it, so they stop there.
+  clock_gate u_ltssm_gate (
+    .clk     (clk),
+    .en      (reset_recent || state != L0 || ts_valid || eios_rx || retrain_request || rx_elec_idle_q ||
+              elec_idle_cycles != 4'd0 || power_wait || !phy_ready),
+    .test_en (scan_en),
+    .gclk    (ltssm_clk)
+  );
+
   // ltssm registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ltssm_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DETECT_QUIET;
       match_count <= '0;
@@ -962,7 +1134,7 @@ module pipe_mac
   // The status outputs come straight from flops because link_down and hot_reset assert the core reset.
   logic pass_packets;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ltssm_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_up <= 1'b0;
       hot_reset <= 1'b0;

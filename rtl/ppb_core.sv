@@ -211,6 +211,7 @@ module ppb_core (
   logic        link_up;
 
   pipe_mac u_pipe_mac (
+    .scan_en            (scan_en),
     .clk                (pclk),
     .rst_n              (phy_rst_n),
     .mbist_done         (mbist_done),
@@ -285,6 +286,7 @@ module ppb_core (
   logic        fc_valid;
 
   dll_tx u_dll_tx (
+    .scan_en         (scan_en),
     .clk             (pclk),
     .rst_n           (core_rst_n),
     .mps_256         (mps_256),
@@ -325,6 +327,7 @@ module ppb_core (
   );
 
   dll_rx u_dll_rx (
+    .scan_en       (scan_en),
     .clk           (pclk),
     .rst_n         (core_rst_n),
     .mps_256       (mps_256),
@@ -630,6 +633,7 @@ module ppb_core (
   );
 
   cfg_space u_cfg_space (
+    .scan_en                (scan_en),
     .clk                    (pclk),
     .rst_n                  (core_rst_n),
     .perst_n                (core_perst_n),
@@ -843,6 +847,7 @@ module ppb_core (
   logic [31:0] mrd_wr_data;
 
   rc_buffer u_rc_buffer (
+    .scan_en           (scan_en),
     .pclk              (pclk),
     .core_rst_n        (core_rst_n),
     .core_perst_n      (core_perst_n),
@@ -1035,6 +1040,7 @@ module ppb_core (
   logic        bus_irdy_q;
 
   pci_target u_pci_target (
+    .scan_en               (scan_en),
     .pci_clk               (pci_clk),
     .pci_rst_n             (pci_rst_n),
     .pci_perst_n           (pci_perst_n),
@@ -1101,6 +1107,7 @@ module ppb_core (
   );
 
   pci_master u_pci_master (
+    .scan_en               (scan_en),
     .pci_clk               (pci_clk),
     .pci_rst_n             (pci_rst_n),
     .pci_perst_n           (pci_perst_n),
@@ -1157,6 +1164,7 @@ module ppb_core (
   );
 
   pci_arbiter u_pci_arbiter (
+    .scan_en           (scan_en),
     .pci_clk           (pci_clk),
     .pci_rst_n         (pci_rst_n),
     .io_req_n_i        (io_req_n_i),

@@ -70,7 +70,6 @@ module prefetch
 
   // per entry pieces, filled in arrival order
   logic [PIECES-1:0] piece_used [DT_ENTRIES];
-  logic [PIECES-1:0] piece_drained [DT_ENTRIES];
   logic [6:0] piece_end [DT_ENTRIES][PIECES];
   logic [3:0] piece_record [DT_ENTRIES][PIECES];
 
@@ -185,7 +184,17 @@ module prefetch
     offset_after = current_offset + 7'(write_word);
   end
 
-  always_ff @(posedge pclk or negedge rst_n) begin
+  // completion clock
+  logic completion_clk;
+
+  clock_gate u_completion_gate (
+    .clk     (pclk),
+    .en      (pfc_start || pfc_valid || pfc_end || pfa_wen || unexp_cpl_evt),
+    .test_en (scan_en),
+    .gclk    (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk or negedge rst_n) begin
     if (!rst_n) begin
       piece_active <= 1'b0;
       piece_entry <= '0;
@@ -207,7 +216,7 @@ module prefetch
   end
 
   // prefetch memory write
-  always_ff @(posedge pclk or negedge rst_n) begin
+  always_ff @(posedge completion_clk or negedge rst_n) begin
     if (!rst_n) begin
       pfa_men <= '0;
       pfa_wen <= 1'b0;
@@ -227,7 +236,7 @@ module prefetch
 
   assign end_commit = pfc_end && pfc_ok && current_live;
 
-  always_ff @(posedge pclk or negedge rst_n) begin
+  always_ff @(posedge completion_clk or negedge rst_n) begin
     if (!rst_n) begin
       unexp_cpl_evt <= 1'b0;
     end else begin
@@ -286,46 +295,76 @@ module prefetch
     assign piece_end[e] = end_dw;
     assign piece_record[e] = record;
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    // The entry is clocked while it has something to do, and once more after that to take the new deliverable count.
+    logic entry_clk;
+    logic entry_busy;
+    logic settle;
+    logic request_pending;
+    logic request_issued;
+    logic fill_done;
+    logic fill_error;
+    logic [1:0] entry_generation;
+    logic [PIECES-1:0] pieces_used;
+    logic [PIECES-1:0] pieces_drained;
+    logic [6:0] deliverable_count;
+
+    assign entry_busy = entry_alloc[e] || request_pending || (pfr_valid && pfr_entry == 3'(e)) || pfc_end
+                        || (pieces_used & ~pieces_drained) != '0;
+
+    clock_gate u_entry_gate (
+      .clk     (pclk),
+      .en      (entry_busy || settle),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n)
+        settle <= 1'b0;
+      else
+        settle <= entry_busy;
+    end
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        issue_pending[e] <= 1'b0;
-        entry_issued[e] <= 1'b0;
-        entry_done[e] <= 1'b0;
-        entry_error[e] <= 1'b0;
-        generation[e] <= '0;
-        piece_used[e] <= '0;
-        piece_drained[e] <= '0;
+        request_pending <= 1'b0;
+        request_issued <= 1'b0;
+        fill_done <= 1'b0;
+        fill_error <= 1'b0;
+        entry_generation <= '0;
+        pieces_used <= '0;
+        pieces_drained <= '0;
       end else if (entry_alloc[e]) begin
-        issue_pending[e] <= 1'b1;
-        entry_issued[e] <= 1'b0;
-        entry_done[e] <= 1'b0;
-        entry_error[e] <= 1'b0;
-        generation[e] <= generation[e] + 1'b1;
-        piece_used[e] <= '0;
-        piece_drained[e] <= '0;
+        request_pending <= 1'b1;
+        request_issued <= 1'b0;
+        fill_done <= 1'b0;
+        fill_error <= 1'b0;
+        entry_generation <= entry_generation + 1'b1;
+        pieces_used <= '0;
+        pieces_drained <= '0;
       end else begin
         if (issue_load && issue_index == 3'(e)) begin
-          issue_pending[e] <= 1'b0;
+          request_pending <= 1'b0;
         end
         if (pfr_valid && pfr_ready && pfr_entry == 3'(e)) begin
-          entry_issued[e] <= 1'b1;
+          request_issued <= 1'b1;
         end
         if (end_failed && current_entry == 3'(e)) begin
-          entry_error[e] <= 1'b1;
+          fill_error <= 1'b1;
         end
 
         // drained flags stay set until the entry is reused, because later laps of the counts would alias
         for (int p = 0; p < PIECES; p++) begin
-          if (piece_used[e][p] && record_drained(piece_record[e][p], pwd_rd_count)) begin
-            piece_drained[e][p] <= 1'b1;
+          if (pieces_used[p] && record_drained(piece_record[e][p], pwd_rd_count)) begin
+            pieces_drained[p] <= 1'b1;
           end
         end
 
         if (commit_here) begin
-          piece_used[e][piece_slot] <= 1'b1;
-          piece_drained[e][piece_slot] <= record_drained(pwd_wr_count, pwd_rd_count);
+          pieces_used[piece_slot] <= 1'b1;
+          pieces_drained[piece_slot] <= record_drained(pwd_wr_count, pwd_rd_count);
           if (offset_after >= request_length(entry_addr[e][7:2], entry_cmd[e])) begin
-            entry_done[e] <= 1'b1;
+            fill_done <= 1'b1;
           end
         end
       end
@@ -339,19 +378,27 @@ module prefetch
       deliverable = '0;
       prefix = 1'b1;
       for (int p = 0; p < PIECES; p++) begin
-        prefix = prefix && piece_used[e][p] && piece_drained[e][p];
+        prefix = prefix && pieces_used[p] && pieces_drained[p];
         if (prefix) begin
           deliverable = piece_end[e][p];
         end
       end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n)
-        entry_dw[e] <= '0;
+        deliverable_count <= '0;
       else
-        entry_dw[e] <= deliverable;
+        deliverable_count <= deliverable;
     end
+
+    assign issue_pending[e] = request_pending;
+    assign entry_issued[e] = request_issued;
+    assign entry_done[e] = fill_done;
+    assign entry_error[e] = fill_error;
+    assign generation[e] = entry_generation;
+    assign piece_used[e] = pieces_used;
+    assign entry_dw[e] = deliverable_count;
   end
 
 endmodule

@@ -132,15 +132,7 @@ module pw_buffer #(
     .q     (r_pointer_sync)
   );
 
-  // write side activity
   logic w_running;
-
-  always_ff @(posedge wclk or negedge w_rst_n) begin
-    if (!w_rst_n)
-      w_running <= 1'b0;
-    else
-      w_running <= 1'b1;
-  end
 
   // write side state
   // The pointers, headers and clear handshake are cleared by perst only. A reset of either domain alone empties the
@@ -194,7 +186,21 @@ module pw_buffer #(
     doomed_commit = open_now && wr_commit && doomed_now;
   end
 
-  always_ff @(posedge wclk or negedge w_rst_n) begin
+  // open entry and memory write clock
+  logic [1:0] write_men;
+  logic write_wen;
+  logic [7:0] write_addr;
+  logic [31:0] write_din;
+  logic w_entry_clk;
+
+  clock_gate u_w_entry_gate (
+    .clk     (wclk),
+    .en      (open_now || write_wen),
+    .test_en (scan_en),
+    .gclk    (w_entry_clk)
+  );
+
+  always_ff @(posedge w_entry_clk or negedge w_rst_n) begin
     if (!w_rst_n) begin
       entry_open <= 1'b0;
       entry_doomed <= 1'b0;
@@ -265,12 +271,7 @@ module pw_buffer #(
   end
 
   // data write
-  logic [1:0] write_men;
-  logic write_wen;
-  logic [7:0] write_addr;
-  logic [31:0] write_din;
-
-  always_ff @(posedge wclk or negedge w_rst_n) begin
+  always_ff @(posedge w_entry_clk or negedge w_rst_n) begin
     if (!w_rst_n) begin
       write_men <= '0;
       write_wen <= 1'b0;
@@ -284,10 +285,35 @@ module pw_buffer #(
     end
   end
 
+  // write side control clock
+  // The clock stops only with the pointers settled and the handshake at rest, so the Gray pointer and the clear flag
+  // hold their values for the read side.
+  logic [3:0] freed_target;
+  logic pointer_settled;
+  logic w_control_clk;
+
+  assign freed_target = w_run ? read_pointer_w : committed;
+  assign pointer_settled = commit_delay == committed && w_pointer_gray == to_gray(commit_delay);
+
+  clock_gate u_w_control_gate (
+    .clk     (wclk),
+    .en      (open_now || !pointer_settled || freed_pointer != freed_target || wr_freed || !w_run || w_trigger
+              || w_quiet_count != 2'd0),
+    .test_en (scan_en),
+    .gclk    (w_control_clk)
+  );
+
+  always_ff @(posedge w_control_clk or negedge w_rst_n) begin
+    if (!w_rst_n)
+      w_running <= 1'b0;
+    else
+      w_running <= 1'b1;
+  end
+
   // write pointer
   // The pointer reaches the read side two cycles after the commit, one cycle after the last word is in the memory,
   // because the memory has no protection against a read of a word that is being written.
-  always_ff @(posedge wclk or negedge w_perst_n) begin
+  always_ff @(posedge w_control_clk or negedge w_perst_n) begin
     if (!w_perst_n) begin
       committed <= '0;
       commit_delay <= '0;
@@ -304,13 +330,11 @@ module pw_buffer #(
   assign wr_count = committed;
 
   // retired and discarded entries
-  logic [3:0] freed_target;
   logic walk;
 
-  assign freed_target = w_run ? read_pointer_w : committed;
   assign walk = w_running && !doomed_commit && freed_pointer != freed_target;
 
-  always_ff @(posedge wclk or negedge w_perst_n) begin
+  always_ff @(posedge w_control_clk or negedge w_perst_n) begin
     if (!w_perst_n) begin
       freed_pointer <= '0;
     end else if (!w_running) begin
@@ -322,7 +346,7 @@ module pw_buffer #(
 
   assign rd_count_w = freed_pointer;
 
-  always_ff @(posedge wclk or negedge w_rst_n) begin
+  always_ff @(posedge w_control_clk or negedge w_rst_n) begin
     if (!w_rst_n) begin
       wr_freed <= 1'b0;
       wr_freed_dw <= '0;
@@ -338,10 +362,9 @@ module pw_buffer #(
   assign w_quiet = !entry_open
                    && !wr_start
                    && freed_pointer == committed
-                   && commit_delay == committed
-                   && w_pointer_gray == to_gray(commit_delay);
+                   && pointer_settled;
 
-  always_ff @(posedge wclk or negedge w_perst_n) begin
+  always_ff @(posedge w_control_clk or negedge w_perst_n) begin
     if (!w_perst_n) begin
       w_state <= W_RUN;
       w_quiet_count <= '0;
@@ -384,17 +407,8 @@ module pw_buffer #(
     end
   end
 
-  // read side activity
-  logic r_running;
-
-  always_ff @(posedge rclk or negedge r_rst_n) begin
-    if (!r_rst_n)
-      r_running <= 1'b0;
-    else
-      r_running <= 1'b1;
-  end
-
   // read side state
+  logic r_running;
   logic [1:0] r_state;
   logic [1:0] r_settle_count;
   logic [3:0] read_pointer;
@@ -410,7 +424,24 @@ module pw_buffer #(
   assign rd_open = r_state == R_RUN && !r_trigger;
   assign retire = rd_done && head_loaded;
 
-  always_ff @(posedge rclk or negedge r_perst_n) begin
+  // read side control clock
+  logic r_control_clk;
+
+  clock_gate u_r_control_gate (
+    .clk     (rclk),
+    .en      (r_trigger || r_state != R_RUN || rd_done || r_pointer_gray != to_gray(read_pointer)),
+    .test_en (scan_en),
+    .gclk    (r_control_clk)
+  );
+
+  always_ff @(posedge r_control_clk or negedge r_rst_n) begin
+    if (!r_rst_n)
+      r_running <= 1'b0;
+    else
+      r_running <= 1'b1;
+  end
+
+  always_ff @(posedge r_control_clk or negedge r_perst_n) begin
     if (!r_perst_n) begin
       r_state <= R_RUN;
       r_settle_count <= '0;
@@ -530,7 +561,16 @@ module pw_buffer #(
     return index == 2'(SKID_DEPTH - 1) ? 2'd0 : index + 1'b1;
   endfunction
 
-  always_ff @(posedge rclk or negedge r_rst_n) begin
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk     (rclk),
+    .en      (head_loaded || stage1_valid || stage2_valid || skid_count != 2'd0),
+    .test_en (scan_en),
+    .gclk    (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk or negedge r_rst_n) begin
     if (!r_rst_n) begin
       issue_word <= '0;
       stage1_valid <= 1'b0;
@@ -568,8 +608,17 @@ module pw_buffer #(
     end
   end
 
-  // memory output goes straight into a flop of its own
-  always_ff @(posedge rclk or negedge r_rst_n) begin
+  // memory output goes straight into a flop of its own, loaded in the cycle after each read
+  logic dout_clk;
+
+  clock_gate u_dout_gate (
+    .clk     (rclk),
+    .en      (stage1_valid),
+    .test_en (scan_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge r_rst_n) begin
     if (!r_rst_n) begin
       dout0_q <= '0;
       dout1_q <= '0;

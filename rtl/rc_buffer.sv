@@ -6,6 +6,7 @@ module rc_buffer (
   input  logic        pci_rst_n,
   input  logic        pci_perst_n,
   input  logic        pci_in_reset_core,
+  input  logic        scan_en,
 
   input  logic        dreq_valid,
   output logic        dreq_ready,
@@ -62,26 +63,6 @@ module rc_buffer (
 
   localparam logic [1:0] STATUS_MASTER_ABORT = 2'd1;
 
-  // core activity level
-  logic core_active;
-
-  always_ff @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      core_active <= 1'b0;
-    else
-      core_active <= 1'b1;
-  end
-
-  // pci activity level
-  logic pci_active;
-
-  always_ff @(posedge pci_clk or negedge pci_rst_n) begin
-    if (!pci_rst_n)
-      pci_active <= 1'b0;
-    else
-      pci_active <= 1'b1;
-  end
-
   // crossing signals
   logic request_toggle;
   logic request_sync;
@@ -105,19 +86,27 @@ module rc_buffer (
   // request registers
   // The request and both toggles are cleared by perst only. A core reset then cannot change a request that the PCI
   // master is running, and its result is taken and dropped when it comes back.
+  logic core_active;
   logic done_seen;
   logic outstanding;
   logic request_take;
   logic busy;
+  logic request_clk;
 
   assign outstanding = request_toggle != done_seen;
   assign dreq_ready = core_active && !pci_in_reset_core && !busy && !dcpl_valid && !outstanding;
   assign request_take = dreq_valid && dreq_ready;
 
-  always_ff @(posedge pclk or negedge core_perst_n) begin
+  clock_gate u_request_gate (
+    .clk     (pclk),
+    .en      (request_take),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge core_perst_n) begin
     if (!core_perst_n) begin
       request_toggle <= 1'b0;
-      done_seen <= 1'b0;
       mreq_cmd <= '0;
       mreq_addr <= '0;
       mreq_first_be <= '0;
@@ -126,19 +115,14 @@ module rc_buffer (
       mreq_wdata <= '0;
       dcpl_hdr <= '0;
     end else begin
-      if (request_take) begin
-        request_toggle <= !request_toggle;
-        mreq_cmd <= dreq_cmd;
-        mreq_addr <= dreq_addr;
-        mreq_first_be <= dreq_first_be;
-        mreq_last_be <= dreq_last_be;
-        mreq_len_dw <= dreq_len_dw;
-        mreq_wdata <= dreq_wdata;
-        dcpl_hdr <= dreq_hdr;
-      end
-      if (done_sync != done_seen) begin
-        done_seen <= done_sync;
-      end
+      request_toggle <= !request_toggle;
+      mreq_cmd <= dreq_cmd;
+      mreq_addr <= dreq_addr;
+      mreq_first_be <= dreq_first_be;
+      mreq_last_be <= dreq_last_be;
+      mreq_len_dw <= dreq_len_dw;
+      mreq_wdata <= dreq_wdata;
+      dcpl_hdr <= dreq_hdr;
     end
   end
 
@@ -148,19 +132,39 @@ module rc_buffer (
   logic [1:0] result_status;
   logic [8:0] result_len;
   logic [3:0] result_record;
+  logic result_new;
+  logic result_clk;
 
-  always_ff @(posedge pclk or negedge core_rst_n) begin
+  assign result_new = done_sync != done_seen;
+
+  clock_gate u_result_gate (
+    .clk     (pclk),
+    .en      (request_take || result_new || dcpl_done || !core_active),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge core_perst_n) begin
+    if (!core_perst_n)
+      done_seen <= 1'b0;
+    else
+      done_seen <= done_sync;
+  end
+
+  always_ff @(posedge result_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      core_active <= 1'b0;
       busy <= 1'b0;
       dcpl_valid <= 1'b0;
       dcpl_status <= '0;
       dcpl_len_dw <= '0;
       dcpl_pwu_record <= '0;
     end else begin
+      core_active <= 1'b1;
       if (request_take) begin
         busy <= 1'b1;
       end
-      if (busy && done_sync != done_seen) begin
+      if (busy && result_new) begin
         busy <= 1'b0;
         dcpl_valid <= 1'b1;
         dcpl_status <= result_status;
@@ -176,14 +180,30 @@ module rc_buffer (
   // pci side
   // While its own domain is in reset the PCI side answers a waiting request as a master abort. The core then never
   // waits on a bus that is held in reset.
+  logic pci_active;
   logic request_seen;
   logic pending;
   logic finishing;
+  logic master_clk;
 
   assign pending = request_sync != request_seen;
   assign mreq_valid = pending && pci_active && !finishing;
 
-  always_ff @(posedge pci_clk or negedge pci_perst_n) begin
+  clock_gate u_master_gate (
+    .clk     (pci_clk),
+    .en      (finishing || (pending && mreq_done) || !pci_active),
+    .test_en (scan_en),
+    .gclk    (master_clk)
+  );
+
+  always_ff @(posedge master_clk or negedge pci_rst_n) begin
+    if (!pci_rst_n)
+      pci_active <= 1'b0;
+    else
+      pci_active <= 1'b1;
+  end
+
+  always_ff @(posedge master_clk or negedge pci_perst_n) begin
     if (!pci_perst_n) begin
       request_seen <= 1'b0;
       done_toggle <= 1'b0;
@@ -222,11 +242,25 @@ module rc_buffer (
   assign ma_addr = rc_rd_addr;
   assign ma_din = '0;
 
-  always_ff @(posedge pclk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  // the macro output changes only in the cycle after a read
+  logic read_pending;
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (pclk),
+    .en      (rc_rd_en || read_pending),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pending <= 1'b0;
       rc_rd_data <= '0;
-    else
+    end else begin
+      read_pending <= rc_rd_en;
       rc_rd_data <= ma_dout;
+    end
   end
 
 endmodule

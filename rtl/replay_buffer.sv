@@ -1,6 +1,7 @@
 module replay_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        dl_up,
 
   input  logic        tx_tlp_valid,
@@ -65,6 +66,17 @@ module replay_buffer (
   logic [2:0]  fifo_count;
   logic [2:0]  inflight;
 
+  // Every gate is open through reset, because a simulator applies a reset held from time zero only at a clock edge.
+  logic reset_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_recent <= 1'b1;
+    end else begin
+      reset_recent <= 1'b0;
+    end
+  end
+
   // oldest tlp that the transmitter can still read
   logic [11:0] base_seq;
   logic [11:0] base_seq_q;
@@ -113,7 +125,16 @@ module replay_buffer (
   end
 
   // write side
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (reset_recent || accept || queue_count != 2'd0),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_head <= 1'b0;
@@ -121,9 +142,6 @@ module replay_buffer (
       in_tlp <= 1'b0;
       write_ptr <= '0;
       write_seq <= '0;
-      for (int i = 0; i < 16; i++) begin
-        tlp_end[i] <= '0;
-      end
     end else begin
       if (accept) begin
         queue_tail <= !queue_tail;
@@ -135,22 +153,56 @@ module replay_buffer (
         queue_head <= !queue_head;
         write_ptr <= write_ptr + 9'd1;
         if (queue_eop[queue_head]) begin
-          tlp_end[write_seq[3:0]] <= write_ptr + 9'd1;
           write_seq <= write_seq + 12'd1;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      queue_data[queue_tail] <= tx_tlp_data;
-      queue_eop[queue_tail] <= tx_tlp_eop;
+  logic end_clk;
+
+  clock_gate u_end_gate (
+    .clk     (clk),
+    .en      (reset_recent || (write_now && queue_eop[queue_head])),
+    .test_en (scan_en),
+    .gclk    (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        tlp_end[i] <= '0;
+      end
+    end else if (write_now && queue_eop[queue_head]) begin
+      tlp_end[write_seq[3:0]] <= write_ptr + 9'd1;
     end
   end
 
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_data[queue_tail] <= tx_tlp_data;
+    queue_eop[queue_tail] <= tx_tlp_eop;
+  end
+
   // read side
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk     (clk),
+    .en      (reset_recent || rewind || read_now || read_stage1 || read_stage2 || pop),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_ptr <= '0;
       fetch_seq <= '0;
@@ -198,12 +250,31 @@ module replay_buffer (
   end
 
   // macro output register
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_stage1),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_q <= rpl_dout;
-    if (read_stage2) begin
-      fifo_data[fifo_tail] <= read_q;
-      fifo_last[fifo_tail] <= last_stage2;
-    end
+  end
+
+  logic fifo_clk;
+
+  clock_gate u_fifo_gate (
+    .clk     (clk),
+    .en      (read_stage2),
+    .test_en (scan_en),
+    .gclk    (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    fifo_data[fifo_tail] <= read_q;
+    fifo_last[fifo_tail] <= last_stage2;
   end
 
   sop_in_place: assert property (@(posedge clk) !accept || tx_tlp_sop == !in_tlp);

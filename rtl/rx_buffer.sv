@@ -1,6 +1,7 @@
 module rx_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        store_valid,
   input  logic [2:0]  store_word,
@@ -44,8 +45,30 @@ module rx_buffer (
   // stores win the single port, fetches take the idle cycles
   assign fetch_ready = !store_valid;
 
-  // slot ring
+  // Every gate is open through reset, because a simulator applies a reset held from time zero only at a clock edge.
+  logic reset_recent;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_recent <= 1'b1;
+    end else begin
+      reset_recent <= 1'b0;
+    end
+  end
+
+  // The slot ring and the sram port share a gate. Address and data are read only with the enable, so the port is
+  // clocked only while it or its request is active.
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (reset_recent || store_commit || release_slot || store_valid || fetch_valid || rxb_men),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  // slot ring
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= 4'd0;
       head <= 4'd0;
@@ -60,7 +83,7 @@ module rx_buffer (
   end
 
   // sram port, driven from flops
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       rxb_men <= 1'b0;
       rxb_wen <= 1'b0;
@@ -85,7 +108,16 @@ module rx_buffer (
   end
 
   // read data straight into a flop
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic return_clk;
+
+  clock_gate u_return_gate (
+    .clk     (clk),
+    .en      (reset_recent || read_issued || read_at_macro || read_returned),
+    .test_en (scan_en),
+    .gclk    (return_clk)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_at_macro <= 1'b0;
       macro_word <= 3'd0;

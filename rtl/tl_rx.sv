@@ -118,14 +118,35 @@ module tl_rx
   localparam logic [1:0] CLASS_NP = 2'd2;
   localparam logic [1:0] CLASS_CPL = 2'd3;
 
-  // input stage
+  // receive pipeline clock
+  // The pipeline is clocked from the first word of a tlp until its events are out and its request is stored.
   logic        in_valid;
   logic        in_sop;
   logic [31:0] in_data;
   logic        in_end;
   logic        in_ok;
+  logic        decode_now;
+  logic        rt_start;
+  logic        pay_valid;
+  logic        end_valid;
+  logic        pwd_active;
+  logic        store_busy;
+  logic        event_any;
+  logic        frame_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign event_any = ur_posted_evt || ur_np_evt || malformed_evt || poisoned_evt || poisoned_cpl_evt || ucpl_evt
+                     || cpl_ur_evt || cpl_ca_evt || pme_to_ack_req;
+
+  clock_gate u_frame_gate (
+    .clk     (clk),
+    .en      (rx_tlp_valid || rx_tlp_end || in_valid || in_end || decode_now || rt_start || pay_valid || end_valid
+              || pwd_active || store_busy || event_any),
+    .test_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  // input stage
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_sop <= 1'b0;
@@ -149,12 +170,11 @@ module tl_rx
   logic [31:0] hdr2;
   logic [31:2] hdr3;
   logic        hdr_last;
-  logic        decode_now;
 
   assign cur_index = in_sop ? 11'd0 : dw_count;
   assign hdr_last = in_valid && ((cur_index == 11'd2 && !hdr0[22]) || (cur_index == 11'd3 && hdr0[22]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       dw_count <= 11'd0;
       decode_now <= 1'b0;
@@ -421,13 +441,10 @@ module tl_rx
   // registered route of the current tlp
   logic [10:0] expected_dw;
   logic        pay_now;
-  logic        pay_valid;
   logic [31:0] pay_data;
-  logic        end_valid;
   logic        end_ok;
   logic        end_len_ok;
   logic        rt_valid;
-  logic        rt_start;
   logic [1:0]  rt_action;
   logic [1:0]  rt_class;
   logic        rt_malformed;
@@ -443,7 +460,7 @@ module tl_rx
   logic [63:0] np_hdr;
   logic [31:0] np_w4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       rt_valid <= 1'b0;
       rt_start <= 1'b0;
@@ -520,7 +537,7 @@ module tl_rx
   assign pay_now = in_valid && (cur_index >= (h_fmt[0] ? 11'd4 : 11'd3))
                    && (cur_index < (h_fmt[0] ? 11'd4 : 11'd3) + h_pay_len);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       pay_valid <= 1'b0;
       pay_data <= 32'd0;
@@ -543,7 +560,6 @@ module tl_rx
   assign tlp_bad_length = end_valid && end_ok && (!rt_valid || !end_len_ok || rt_malformed);
 
   // downstream posted writes
-  logic pwd_active;
   logic pwd_abort;
   logic pwd_discarded;
 
@@ -555,7 +571,7 @@ module tl_rx
   assign pwd_wr_drop = pwd_abort || (end_valid && pwd_active && !pwd_wr_commit);
   assign pwd_discarded = tlp_good && (rt_action == ACT_PWD) && !pwd_wr_commit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       pwd_active <= 1'b0;
     end else if (pwd_wr_start) begin
@@ -573,7 +589,7 @@ module tl_rx
   assign pfc_ok = tlp_good;
 
   // error events
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       ur_posted_evt <= 1'b0;
       ur_np_evt <= 1'b0;
@@ -598,7 +614,6 @@ module tl_rx
   end
 
   // non-posted store into the receive buffer
-  logic       store_busy;
   logic [2:0] store_word;
   logic [31:0] store_data;
   logic       store_commit;
@@ -637,7 +652,7 @@ module tl_rx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_busy <= 1'b0;
       store_word <= 3'd0;
@@ -683,7 +698,17 @@ module tl_rx
   assign head_has_data = head_w0[21];
   assign fetch_valid = fetch_active && (fetch_next <= 3'd4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue clock, for the head, the local completion and the drained flags
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (store_busy || !rxb_empty || drained != 8'hff || cfg_step || lcpl_valid),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_next <= 3'd0;
@@ -731,9 +756,21 @@ module tl_rx
     end
   end
 
+  // The buffer is clocked while a request is stored, fetched or released. A fetch runs until its last word is back,
+  // so no read is in flight when the clock stops.
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk     (clk),
+    .en      (store_busy || fetch_active || rxb_men || release_slot),
+    .test_en (scan_en),
+    .gclk    (buffer_clk)
+  );
+
   rx_buffer u_rx_buffer (
-    .clk              (clk),
+    .clk              (buffer_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .store_valid      (store_busy),
     .store_word       (store_word),
     .store_data       (store_data),
@@ -758,7 +795,7 @@ module tl_rx
   );
 
   // downstream writes received ahead of each queued request
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       drained <= 8'd0;
       for (int i = 0; i < 8; i++) begin
@@ -801,7 +838,7 @@ module tl_rx
   assign local_status = cfg_step ? CPL_SC : CPL_UR;
   assign release_slot = local_load || (dreq_valid && dreq_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_step <= 1'b0;
       lcpl_valid <= 1'b0;
@@ -853,7 +890,38 @@ module tl_rx
   assign freed_counted = pwd_wr_freed && (outstanding != 4'd0);
   assign p_return_fifo = !p_imm_pending && (freed_pending != 4'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic fifo_clk;
+
+  clock_gate u_fifo_gate (
+    .clk     (clk),
+    .en      (pwd_wr_commit),
+    .test_en (scan_en),
+    .gclk    (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        credit_fifo[i] <= 5'd0;
+      end
+    end else begin
+      credit_fifo[fifo_in[2:0]] <= rt_pd_credits;
+    end
+  end
+
+  // credit return clock, shared with the non-posted returns below
+  logic np_imm_pending;
+  logic credit_clk;
+
+  clock_gate u_credit_gate (
+    .clk     (clk),
+    .en      (end_valid || pwd_wr_freed || p_imm_pending || freed_pending != 4'd0 || cr_p_ret || release_slot
+              || np_imm_pending || cr_np_ret),
+    .test_en (scan_en),
+    .gclk    (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_in <= 4'd0;
       fifo_out <= 4'd0;
@@ -863,12 +931,8 @@ module tl_rx
       p_imm_credits <= 5'd0;
       cr_p_ret <= 1'b0;
       cr_pd_ret <= 5'd0;
-      for (int i = 0; i < 8; i++) begin
-        credit_fifo[i] <= 5'd0;
-      end
     end else begin
       if (pwd_wr_commit) begin
-        credit_fifo[fifo_in[2:0]] <= rt_pd_credits;
         fifo_in <= fifo_in + 4'd1;
       end
       outstanding <= outstanding + {3'd0, pwd_wr_commit} - {3'd0, freed_counted};
@@ -895,12 +959,11 @@ module tl_rx
 
   // non-posted credits, returned as each request leaves the queue
   logic np_imm_new;
-  logic np_imm_pending;
   logic np_imm_data;
 
   assign np_imm_new = tlp_bad_length && rt_valid && rt_class == CLASS_NP;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       np_imm_pending <= 1'b0;
       np_imm_data <= 1'b0;

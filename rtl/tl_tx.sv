@@ -103,8 +103,14 @@ module tl_tx
 
   // sending state
   logic        idle;
+  logic        sending;
   logic [2:0]  settle;
   logic        choose;
+  logic        pick_pw;
+  logic        pick_msg;
+  logic        pick_local;
+  logic        pick_dc;
+  logic        pick_pf;
 
   // posted write candidate
   logic [6:0]  pw_offset;
@@ -120,7 +126,18 @@ module tl_tx
 
   assign pw_to_boundary = mps_dw - (mps_256 ? {1'b0, pw_addr[7:2]} : {2'b00, pw_addr[6:2]});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The candidate is clocked only while the buffer presents an entry. Its flops trail their inputs by at most four
+  // cycles, and no write is chosen before the entry has been presented for six.
+  logic pw_clk;
+
+  clock_gate u_pw_gate (
+    .clk     (clk),
+    .en      (pwu_rd_avail || pw_offset != 7'd0 || pw_age != 3'd0),
+    .test_en (scan_en),
+    .gclk    (pw_clk)
+  );
+
+  always_ff @(posedge pw_clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_addr <= 30'd0;
       pw_remaining <= 7'd0;
@@ -182,7 +199,21 @@ module tl_tx
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The completion side is clocked from the request until its data queue is empty. Its candidate settles before the
+  // age count lets it be chosen, as for the writes.
+  logic [2:0] rcq_count;
+  logic       rc_pipe1;
+  logic       rc_pipe2;
+  logic       dc_clk;
+
+  clock_gate u_dc_gate (
+    .clk     (clk),
+    .en      (dc_active || dcpl_valid || dc_wait_low || dc_age != 3'd0 || rc_pipe1 || rc_pipe2 || rcq_count != 3'd0),
+    .test_en (scan_en),
+    .gclk    (dc_clk)
+  );
+
+  always_ff @(posedge dc_clk or negedge rst_n) begin
     if (!rst_n) begin
       dc_remaining <= 9'd0;
       dc_piece <= 7'd0;
@@ -247,8 +278,14 @@ module tl_tx
     .q     (int_n_sync)
   );
 
+  // the message registers share the sending clock
+  logic message_event;
+  logic send_clk;
+
+  assign message_event = pme_to_ack_req || err_fatal_req || err_nonfatal_req || err_cor_req || !int_armed[1];
+
   // the synchronizer leaves reset at zero, which reads as every line asserted, so its first two outputs are ignored
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       int_armed <= 2'b00;
     end else begin
@@ -302,11 +339,6 @@ module tl_tx
   logic go_local;
   logic go_dc;
   logic go_pf;
-  logic pick_pw;
-  logic pick_msg;
-  logic pick_local;
-  logic pick_dc;
-  logic pick_pf;
   logic build_pw;
   logic build_any;
   logic build_msg;
@@ -325,9 +357,24 @@ module tl_tx
                  && ok_dc_cpld;
   assign go_pf = choose && !go_pw && !go_msg && !go_local && !go_dc && !pwu_rd_avail && pfr_valid && ok_nph;
 
+  // choice, sending and message clock
+  logic candidate_any;
+  logic pick_any;
+
+  assign candidate_any = pwu_rd_avail || msg_any || lcpl_valid || dc_active || pfr_valid;
+  assign pick_any = pick_pw || pick_msg || pick_local || pick_dc || pick_pf;
+
+  clock_gate u_send_gate (
+    .clk     (clk),
+    .en      (candidate_any || pick_any || sending || settle != 3'd0 || tx_tlp_valid || pwu_rd_done || dcpl_done
+              || ca_sent_evt || message_event),
+    .test_en (scan_en),
+    .gclk    (send_clk)
+  );
+
   // The choice is registered and the tlp is built a cycle later, so the wide header load is driven from flops. A
   // write whose buffer closed in between, or a message no longer wanted, is dropped from the choice.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_pw <= 1'b0;
       pick_msg <= 1'b0;
@@ -409,7 +456,6 @@ module tl_tx
   logic [31:0] local_word;
   logic        held_valid;
   logic [31:0] held_word;
-  logic        sending;
   logic        can_load;
   logic        at_header;
   logic        word_ready;
@@ -421,13 +467,10 @@ module tl_tx
   logic [31:0] rcq [4];
   logic [1:0]  rcq_head;
   logic [1:0]  rcq_tail;
-  logic [2:0]  rcq_count;
-  logic        rc_pipe1;
-  logic        rc_pipe2;
   logic [8:0]  rc_fetch;
   logic        rcq_pop;
 
-  assign idle = !sending && !(pick_pw || pick_msg || pick_local || pick_dc || pick_pf);
+  assign idle = !sending && !pick_any;
   assign can_load = !tx_tlp_valid || tx_tlp_ready;
   assign at_header = (position < (four_dw ? 7'd4 : 7'd3));
   assign last_word = (position == total_dw - 7'd1);
@@ -451,7 +494,7 @@ module tl_tx
   assign pwu_rd_data_ready = build_pw || (load && !at_header && (source == SRC_PWU) && !held_valid);
   assign rcq_pop = load && !at_header && (source == SRC_RC);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
       settle <= 3'd0;
@@ -566,18 +609,10 @@ module tl_tx
   end
 
   // progress within the head entry and the current completion
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pw_clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_offset <= 7'd0;
       pw_age <= 3'd0;
-      dc_age <= 3'd0;
-      dc_active <= 1'b0;
-      dc_wait_low <= 1'b0;
-      dc_drained <= 1'b0;
-      dc_has_data <= 1'b0;
-      dc_offset <= 9'd0;
-      dc_bytes <= 12'd0;
-      dc_lower <= 7'd0;
     end else begin
       if (!pwu_rd_avail) begin
         pw_offset <= 7'd0;
@@ -591,6 +626,20 @@ module tl_tx
       end else if (pw_age != 3'd6) begin
         pw_age <= pw_age + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge dc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_age <= 3'd0;
+      dc_active <= 1'b0;
+      dc_wait_low <= 1'b0;
+      dc_drained <= 1'b0;
+      dc_has_data <= 1'b0;
+      dc_offset <= 9'd0;
+      dc_bytes <= 12'd0;
+      dc_lower <= 7'd0;
+    end else begin
       if (!dc_active || build_dc) begin
         dc_age <= 3'd0;
       end else if (dc_age != 3'd4) begin
@@ -626,7 +675,7 @@ module tl_tx
                     && ((rcq_count + {2'd0, rc_pipe1} + {2'd0, rc_pipe2}) < 3'd4);
   assign rc_rd_addr = rc_fetch[7:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dc_clk or negedge rst_n) begin
     if (!rst_n) begin
       rc_fetch <= 9'd0;
       rc_pipe1 <= 1'b0;
@@ -675,7 +724,7 @@ module tl_tx
   end
 
   // credits consumed
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge build_clk or negedge rst_n) begin
     if (!rst_n) begin
       cons_ph <= 8'd0;
       cons_pd <= 12'd0;
@@ -704,7 +753,7 @@ module tl_tx
   end
 
   // message state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge send_clk or negedge rst_n) begin
     if (!rst_n) begin
       pme_pending <= 1'b0;
       fatal_pending <= 1'b0;
