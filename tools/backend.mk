@@ -30,7 +30,7 @@ finish: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).odb
 power: $(BACKEND)/power/sources.toml
 gds: $(FINAL)/$(DESIGN).gds
 picture: $(FINAL)/$(DESIGN).png
-views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).sdc \
+views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN).sdc $(FINAL)/$(DESIGN)_pads.csv \
   $(foreach corner,slow typ fast,$(FINAL)/$(DESIGN)_$(corner).lib $(FINAL)/$(DESIGN)_$(corner).spef)
 
 # one checkpoint per stage, each from the one before
@@ -69,6 +69,9 @@ $(FINAL)/$(DESIGN).gds: $(BACKEND)/gds/sealed.gds $(call src,flow/gds/fill.py)
 	  -rd black_boxes=pcie_phy -rd ring_margin=2.0 > $(BACKEND)/gds/fill.log 2>&1 || (tail -20 $(BACKEND)/gds/fill.log; false)
 	grep density $(BACKEND)/gds/fill.log
 
+# the pad list, which the repository keeps as views/siracusa_ppb_pads.csv and sign-off compares with this one
+$(FINAL)/$(DESIGN)_pads.csv: $(FINAL)/$(DESIGN).odb $(call src,flow/pad_list.tcl)
+	openroad -exit -no_init flow/pad_list.tcl > $(BACKEND)/pad_list.log 2>&1 || (tail -20 $(BACKEND)/pad_list.log; false)
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def $(call src,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BACKEND)/picture.log 2>&1 || (tail -20 $(BACKEND)/picture.log; false)
 
