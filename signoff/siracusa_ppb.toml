@@ -119,6 +119,11 @@ name = ["u_pad_*/pad"]
 reason = "the PCI pads drive the board's 10 pF, beyond the pads' own Liberty limits but inside their delay tables"
 
 # the core supplies enter only at the five VDD and five VSS pads: their connection points on the core ring
+# the pad list that the repository hands off is the one the final layout gives
+[[rebuilt]]
+committed = "views/siracusa_ppb_pads.csv"
+built = "build/backend/final/siracusa_ppb_pads.csv"
+
 [power]
 sources.VDD = [["TopMetal2", 1010.0, 2421.0], ["TopMetal2", 1416.0, 2421.0], ["TopMetal1", 2422.1, 1419.0], ["TopMetal2", 1959.0, 327.0], ["TopMetal1", 328.3, 1244.0]]
 sources.VSS = [["TopMetal2", 1091.0, 2405.0], ["TopMetal2", 1497.0, 2405.0], ["TopMetal2", 2370.0, 1501.5], ["TopMetal2", 2215.0, 343.0], ["TopMetal2", 360.0, 1301.5]]
