@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode constraints/$mode.sdc
 }
-set_mode func
+propagate_clocks
 
 # setup at the slow corner, then hold at every scene
 estimate_parasitics -placement

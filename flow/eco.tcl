@@ -10,11 +10,11 @@ extract_for_timing $build/5_2_route.spef
 report_stage "routed"
 
 # repair on the extracted wires, then route the touched nets again
-# hold keeps 0.2 ns in hand, because sign-off's own extraction read SRAM data inputs up to 0.1 ns earlier than this one
+# hold keeps 0.1 ns in hand: with propagated clocks this timer reads hold about 0.04 ns better than sign-off does
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.2
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 global_route -end_incremental

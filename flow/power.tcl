@@ -6,6 +6,7 @@ foreach lib $libs {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set build build/backend/power
 file mkdir $build

@@ -25,6 +25,7 @@ write_spef $build/${design}_$corner.spef
 read_spef $build/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
 if {$corner eq "slow"} {

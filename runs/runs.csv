@@ -11,3 +11,5 @@ route-4,aede8db,sign-off without DRC and LVS,+1.53,0,+0.0004,0,not run,769021,43
 route-5,75ae047,sign-off without DRC and LVS,+1.57,0,-0.0025,0,not run,770966,43.0,route_5.rst
 route-6,db32cf4,slack and routing after the ECO stage,+1.57,0,+0.056,0,0 router markers,,,route_5.rst
 capture-1,db32cf4 with this commit's shift constraints,slack and constraint checks,+1.57,0,+0.056,0,not run,,,capture_1.rst
+route-7,f45daec,routed and filled; layout and timing checks and idle power,+1.27,0,-0.082,0,not run,822036,,"route_7.rst, idle_power_2.rst"
+route-8,f45daec with propagated clocks and pad pin capacitance dropped in the flow,slack,+1.445,0,+0.100,0,not run,,,route_7.rst
