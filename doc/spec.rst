@@ -607,11 +607,15 @@ each side adds a 70 um seal-ring offset, a 70 um bond pad and the 180 um pad hei
      - 2,750 - 2 x (70 + 70 + 180 + 32.5), with 32.5 um between the pads and the core for the core ring
      - 2,045 um
    * - core side for 52% utilization
-     - square root of 1,631,730 um² of cells and macros at the first synthesis, over 0.52
-     - 1,771 um
+     - square root of 1,608,620 um² over 0.52: 579,773 um² of standard cells from the synthesis of the frozen RTL,
+       772,847 um² of SRAMs and the PHY's 256,000 um²
+     - 1,759 um
    * - core
      - the larger of the two, snapped to whole sites and rows
      - 2,044.8 x 2,045.0 um (4.18 mm²)
+
+The RTL is frozen at commit f45daec, and the outline is fixed from its synthesis. A later change of the RTL needs a
+reason from a report, a review or a failing test.
 
 The pads are placed in this order, west to east on the north and south edges and south to north on the east and west
 edges.
