@@ -118,12 +118,15 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ot
 name = ["u_pad_*/pad"]
 reason = "the PCI pads drive the board's 10 pF, beyond the pads' own Liberty limits but inside their delay tables"
 
-# the core supplies enter only at the five VDD and five VSS pads: their connection points on the core ring
 # the pad list that the repository hands off is the one the final layout gives
 [[rebuilt]]
 committed = "views/siracusa_ppb_pads.csv"
 built = "build/backend/final/siracusa_ppb_pads.csv"
 
+# the core supplies enter only at the five VDD and five VSS pads, where the grid's landing straps meet the pads' own
+# rails. Each pad gives one point, in the middle of the widest overlap of a strap with the pad's pin and on the
+# strap's layer. The layout flow's power step finds the same points from the pad instances, and the two lists must
+# stay equal.
 [power]
-sources.VDD = [["TopMetal2", 1010.0, 2421.0], ["TopMetal2", 1416.0, 2421.0], ["TopMetal1", 2422.1, 1419.0], ["TopMetal2", 1959.0, 327.0], ["TopMetal1", 328.3, 1244.0]]
-sources.VSS = [["TopMetal2", 1091.0, 2405.0], ["TopMetal2", 1497.0, 2405.0], ["TopMetal2", 2370.0, 1501.5], ["TopMetal2", 2215.0, 343.0], ["TopMetal2", 360.0, 1301.5]]
+sources.VDD = [["TopMetal2", 1010.00, 2461.00], ["TopMetal2", 2461.00, 1419.00], ["TopMetal2", 2015.00, 289.00], ["TopMetal2", 289.00, 1244.00], ["TopMetal2", 1416.00, 2461.00]]
+sources.VSS = [["TopMetal1", 1096.90, 2441.00], ["TopMetal2", 2441.00, 1503.77], ["TopMetal1", 2222.40, 309.00], ["TopMetal2", 309.00, 1316.27], ["TopMetal1", 1499.90, 2441.00]]
