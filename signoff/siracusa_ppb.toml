@@ -50,7 +50,6 @@ name = "scan_en"
 modes = ["shift"]
 input_ns = [2.0, 15.0]
 driver = "sg13g2_buf_8"
-against = "pin"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
