@@ -688,6 +688,16 @@ ring on TopMetal1 and TopMetal2 takes them to a mesh of TopMetal1 (vertical) and
 stripes cross the Metal4 supply pins of the upright SRAMs and TopMetal1 stripes those of the turned ones, and Metal1 rails
 follow the rows. Metal5 is otherwise left to signals. The I/O supply stays on the pad ring's own rails.
 
+Each core supply pad has a landing strap from the core ring to its own rail, and the pad ring's rails join the core
+ring nowhere else. VDD lands on TopMetal2. VSS, whose ring is the inner one, crosses the VDD ring on TopMetal1 on the
+north and south sides and on TopMetal2 on the east and west sides, and joins its ring through TopVia2 arrays. The
+middles of these ten landings are sign-off's IR sources. The turned SRAMs stand flush with the east and west core
+edges and have no grid halo on their long sides, because one there cut the inner ring.
+
+The PHY's abstract layout carries stand-in fill of about 43% on Activ and Metal1 to Metal4 inside its obstructions, in
+place of the hard macro's own fill, so that the chip's density windows over the PHY can be checked. The delivered PHY
+layout must pass the density rules on its own.
+
 The strap sizes follow from the power-virus current. The first estimate was made at placement, before the power-virus
 run on the routed netlist, and is checked by sign-off's IR analysis.
 
@@ -713,8 +723,7 @@ run on the routed netlist, and is checked by sign-off's IR analysis.
    * - total
      - about 12 mV of 19.2 mV
 
-The sign-off run on the routed chip (route-4 in the run table) finds a static drop of 0.12% (1.46 mV) on the core
-supplies at the power virus's 73.5 mW, with the feeds at the ten core supply pads.
+The sign-off figure of the static drop, fed at the ten landings, stands in the README with the run that gave it.
 
 Verification
 ------------

@@ -13,3 +13,4 @@ route-6,db32cf4,slack and routing after the ECO stage,+1.57,0,+0.056,0,0 router 
 capture-1,db32cf4 with this commit's shift constraints,slack and constraint checks,+1.57,0,+0.056,0,not run,,,capture_1.rst
 route-7,f45daec,routed and filled; layout and timing checks and idle power,+1.27,0,-0.082,0,not run,822036,,"route_7.rst, idle_power_2.rst"
 route-8,f45daec with propagated clocks and pad pin capacitance dropped in the flow,slack,+1.445,0,+0.100,0,not run,,,route_7.rst
+grid-1,db32cf4 netlist with the grid and fill of 420c615,grid and IR; density and DRC decks,,,,0,density deck clean; full deck clean but Pad.fR,,,grid_fill_1.rst
