@@ -50,6 +50,7 @@ set cut_enclosure [expr {round(0.5 * $dbu)}]
 # for 50 um need that much and a strap may grow to it. The pad's own pins keep the layer's spacing, because a strap
 # ends flush with the rail that it lands on.
 set landing_space [expr {round(5.0 * $dbu)}]
+set widest_landing [expr {round(26.0 * $dbu)}]
 
 proc intersection {a b} {
   lassign $a ax1 ay1 ax2 ay2
@@ -245,15 +246,21 @@ foreach inst [$block getInsts] {
       }
       set free $left
     }
+    # a span wider than the kit allows for metal without slits (30 um) becomes parallel straps, 5 um apart
     foreach span $free {
       lassign $span low high
       if {$high - $low < round($strap_width * $dbu)} continue
-      set box [lrepeat 4 0]
-      lset box $along $low
-      lset box [expr {$along + 2}] $high
-      lset box $across [expr {min($near, $far)}]
-      lset box [expr {$across + 2}] [expr {max($near, $far)}]
-      lappend straps [list $layer {*}$box]
+      set pieces [expr {int(ceil(double($high - $low + $landing_space) / ($widest_landing + $landing_space)))}]
+      set piece [expr {($high - $low - ($pieces - 1) * $landing_space) / $pieces / 10 * 10}]
+      for {set index 0} {$index < $pieces} {incr index} {
+        set start [expr {$low + $index * ($piece + $landing_space)}]
+        set box [lrepeat 4 0]
+        lset box $along $start
+        lset box [expr {$along + 2}] [expr {$start + $piece}]
+        lset box $across [expr {min($near, $far)}]
+        lset box [expr {$across + 2}] [expr {max($near, $far)}]
+        lappend straps [list $layer {*}$box]
+      }
     }
     if {$straps ne ""} break
   }

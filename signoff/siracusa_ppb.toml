@@ -123,9 +123,9 @@ committed = "views/siracusa_ppb_pads.csv"
 built = "build/backend/final/siracusa_ppb_pads.csv"
 
 # the core supplies enter only at the five VDD and five VSS pads, where the grid's landing straps meet the pads' own
-# rails. Each pad gives one point, in the middle of the widest overlap of a strap with the pad's pin and on the
-# strap's layer. The layout flow's power step finds the same points from the pad instances, and the two lists must
+# rails. Each pad gives one point, in the middle of the widest overlap of its landing straps (split where wider
+# than 26 um) with the pad's pin, on the strap's layer. The layout flow's power step finds the same points from the pad instances, and the two lists must
 # stay equal.
 [power]
-sources.VDD = [["TopMetal2", 1010.00, 2461.00], ["TopMetal2", 2461.00, 1419.00], ["TopMetal2", 2015.00, 289.00], ["TopMetal2", 289.00, 1244.00], ["TopMetal2", 1416.00, 2461.00]]
-sources.VSS = [["TopMetal1", 1096.90, 2441.00], ["TopMetal2", 2441.00, 1503.77], ["TopMetal1", 2222.40, 309.00], ["TopMetal2", 309.00, 1316.27], ["TopMetal1", 1499.90, 2441.00]]
+sources.VDD = [["TopMetal2", 986.66, 2461.00], ["TopMetal2", 2461.00, 1395.66], ["TopMetal2", 1991.66, 289.00], ["TopMetal2", 289.00, 1220.66], ["TopMetal2", 1392.66, 2461.00]]
+sources.VSS = [["TopMetal1", 1072.50, 2441.00], ["TopMetal2", 2441.00, 1476.92], ["TopMetal1", 2272.40, 309.00], ["TopMetal2", 309.00, 1302.38], ["TopMetal1", 1473.50, 2441.00]]

@@ -51,31 +51,32 @@ def fill_cell(name, boxes):
     return cell
 
 
-def lattice(name, region, boxes, pitch_x, pitch_y, leftover=None, margin=0.0, fixed=True):
+def lattice(name, region, boxes, pitch_x, pitch_y, leftover=None, margin=0.0):
     cell = fill_cell(name, boxes)
     footprint = cell.bbox()
     before = top.child_instances()
-    # a fixed raster holds each box at its own offset within the pitch, so metal1 boxes stay between the rails.
-    # Without one, klayout fits the raster to each polygon of the region and packs the gaps between routes closer.
+    # one raster over the die holds each box at its own offset within the pitch, so metal1 boxes stay between the
+    # rails. A raster fitted to each polygon packed more boxes, but put boxes of neighbouring polygons under the
+    # kit's 0.42 um filler spacing (MxFil.b).
     top.fill_region(region, cell.cell_index(), footprint, db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)),
-                    footprint.p1 if fixed else None, leftover, db.Vector(um(margin), um(margin)), None)
+                    footprint.p1, leftover, db.Vector(um(margin), um(margin)), None)
     return top.child_instances() - before
 
 
-# metals: spacing to drawn metal, box width and height, pitch (um), whether the routes run along x, and whether the
-# boxes keep one raster over the die
+# metals: spacing to drawn metal, box width and height, pitch (um), whether the routes run along x, and whether
+# 2 um squares go into the gaps ahead of the strips
 # metal1 boxes sit midway between the rails on the row pitch, so they also fill the rows between cells
 metals = [
-    ("Metal1", 8, 0.6, 2.6, 2.0, 3.4, 3.78, True, True),
-    ("Metal2", 10, 0.5, 3.0, 3.0, 3.6, 3.6, False, False),
-    ("Metal3", 30, 0.5, 3.2, 3.2, 4.8, 4.8, True, False),
-    ("Metal4", 50, 0.5, 3.2, 3.2, 4.8, 4.8, False, False),
-    ("Metal5", 67, 0.5, 3.2, 3.2, 4.8, 4.8, True, False),
-    ("TopMetal1", 126, 3.2, 8.0, 8.0, 12.0, 12.0, None, True),
-    ("TopMetal2", 134, 3.2, 8.0, 8.0, 12.0, 12.0, None, True),
+    ("Metal1", 8, 0.6, 2.6, 2.0, 3.4, 3.78, True, False),
+    ("Metal2", 10, 0.5, 3.0, 3.0, 3.6, 3.6, False, True),
+    ("Metal3", 30, 0.5, 3.2, 3.2, 4.8, 4.8, True, True),
+    ("Metal4", 50, 0.5, 3.2, 3.2, 4.8, 4.8, False, True),
+    ("Metal5", 67, 0.5, 3.2, 3.2, 4.8, 4.8, True, True),
+    ("TopMetal1", 126, 3.2, 8.0, 8.0, 12.0, 12.0, None, False),
+    ("TopMetal2", 134, 3.2, 8.0, 8.0, 12.0, 12.0, None, False),
 ]
 open_area = inner - ring - black
-for name, layer, space, width, height, pitch_x, pitch_y, along_x, fixed in metals:
+for name, layer, space, width, height, pitch_x, pitch_y, along_x, squares in metals:
     drawn = shapes(layer, 0) + shapes(layer, 2)
     region = open_area - drawn.sized(um(space))
     if layer in (8, 10, 30, 50):
@@ -84,13 +85,13 @@ for name, layer, space, width, height, pitch_x, pitch_y, along_x, fixed in metal
     bottom = (pitch_y - height) / 2
     leftover = db.Region()
     count = lattice(f"FILL_{name}", region, [(layer, 22, (left, bottom, left + width, bottom + height))], pitch_x, pitch_y,
-                    leftover, space, fixed)
+                    leftover, space)
     # squares and then strips of the least filler area (4 um2) along the routes, in the gaps that the large boxes
-    # left. On a fixed raster the strips go down twice, the second time shifted by half a pitch.
+    # left. The strips go down twice, the second time shifted by half a pitch.
     if along_x is not None:
         strip_x, strip_y = (4.0, 1.0) if along_x else (1.0, 4.0)
         passes = [(0.0, strip_x, strip_y), (0.5, strip_x, strip_y)]
-        if not fixed:
+        if squares:
             passes.insert(0, (0.0, 2.0, 2.0))
         for index, (shift, size_x, size_y) in enumerate(passes):
             rest = db.Region()
@@ -98,7 +99,7 @@ for name, layer, space, width, height, pitch_x, pitch_y, along_x, fixed in metal
             offset_y = shift * (size_y + space)
             count += lattice(f"FILL_{name}_small_{index}", leftover,
                              [(layer, 22, (offset_x, offset_y, offset_x + size_x, offset_y + size_y))],
-                             size_x + space, size_y + space, rest, space, fixed)
+                             size_x + space, size_y + space, rest, space)
             leftover = rest
     print(f"fill: {name} {count} boxes")
 
