@@ -151,5 +151,6 @@ Second round
      - In scan capture one pulse clocks both trees, and crossing paths between them have no hold check.
      - serious
      - In test mode two AD pins (``pci_ad[18]`` and ``pci_ad[19]``) enable the capture clock of each tree separately,
-       and both are forced on during shift.
-     - scan shift simulation, shift-mode timing
+       and both are forced on during shift. The shift mode's constraints leave ``scan_en`` free, so capture is timed
+       too, with both trees pulsed and the paths between them checked for hold.
+     - scan shift simulation, shift-mode timing with capture (run capture-1)

@@ -26,12 +26,16 @@ Hand-off views
      - ``siracusa_ppb_slow.spef``, ``siracusa_ppb_typ.spef``, ``siracusa_ppb_fast.spef``
    * - constraints
      - ``siracusa_ppb.sdc`` (functional mode)
+   * - pad list (number, edge, signal, i/o cell and bond pad centre of all 87 pads)
+     - ``siracusa_ppb_pads.csv``, kept in the repository as ``views/siracusa_ppb_pads.csv``
 
 The PHY views (``views/phy/``) are the project's own abstract of the PHY macro. Its LEF is 640 x 400 um with the PIPE
 pins on the north and east edges and the serial and supply pins at the south-west corner. Its Liberty gives receive
 outputs 3.2 ns after ``pclk_in`` at the slow corner (1.85 ns typical, 1.15 ns fast) and transmit inputs a setup of 3.6 ns
 and a hold of 0.2 ns at every corner. The PHY layout itself is not part of this hand-off and must replace the black box
-before tapeout. Its views must be checked against these abstracts.
+before tapeout. Its views must be checked against these abstracts. The abstract layout in the GDS carries stand-in fill
+inside the PHY's obstructions, so the density windows over the PHY count; it goes out with the black box, and the PHY
+layout must meet the kit's density rules on its own.
 
 Supplies
 --------
