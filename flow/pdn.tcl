@@ -51,6 +51,7 @@ set cut_enclosure [expr {round(0.5 * $dbu)}]
 # ends flush with the rail that it lands on.
 set landing_space [expr {round(5.0 * $dbu)}]
 set widest_landing [expr {round(26.0 * $dbu)}]
+set notch [expr {round(3.0 * $dbu)}]
 
 proc intersection {a b} {
   lassign $a ax1 ay1 ax2 ay2
@@ -216,6 +217,7 @@ foreach inst [$block getInsts] {
       }
     }
   }
+  set own [wire_shapes $net]
   set straps {}
   foreach layer $top_metals {
     set rail [lrange [dict get $rails [expr {[dict exists $rails $layer] ? $layer : [lindex [dict keys $rails] 0]}]] 1 end]
@@ -254,9 +256,25 @@ foreach inst [$block getInsts] {
       set piece [expr {($high - $low - ($pieces - 1) * $landing_space) / $pieces / 10 * 10}]
       for {set index 0} {$index < $pieces} {incr index} {
         set start [expr {$low + $index * ($piece + $landing_space)}]
+        set end [expr {$start + $piece}]
+
+        # a piece that ends short of the net's own metal on its layer (a mesh strap) is drawn on to meet it, since a
+        # notch under the layer's spacing breaks the rule on one net too
+        foreach shape $own {
+          if {[lindex $shape 0] ne $layer} continue
+          if {[lindex $shape [expr {$across + 3}]] <= min($near, $far) || [lindex $shape [expr {$across + 1}]] >= max($near, $far)} continue
+          set shape_low [lindex $shape [expr {$along + 1}]]
+          set shape_high [lindex $shape [expr {$along + 3}]]
+          if {$shape_low >= $end && $shape_low - $end < $notch} {
+            set end $shape_low
+          }
+          if {$shape_high <= $start && $start - $shape_high < $notch} {
+            set start $shape_high
+          }
+        }
         set box [lrepeat 4 0]
         lset box $along $start
-        lset box [expr {$along + 2}] [expr {$start + $piece}]
+        lset box [expr {$along + 2}] $end
         lset box $across [expr {min($near, $far)}]
         lset box [expr {$across + 2}] [expr {max($near, $far)}]
         lappend straps [list $layer {*}$box]
