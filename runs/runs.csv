@@ -14,3 +14,6 @@ capture-1,db32cf4 with this commit's shift constraints,slack and constraint chec
 route-7,f45daec,routed and filled; layout and timing checks and idle power,+1.27,0,-0.082,0,not run,822036,,"route_7.rst, idle_power_2.rst"
 route-8,f45daec with propagated clocks and pad pin capacitance dropped in the flow,slack,+1.445,0,+0.100,0,not run,,,route_7.rst
 grid-1,db32cf4 netlist with the grid and fill of 420c615,grid and IR; density and DRC decks,,,,0,density deck clean; full deck clean but Pad.fR,,,grid_fill_1.rst
+final-1,de5bac3 from a clean checkout (make signoff),whole sign-off and the project's checks,+1.443,0,+0.117,0,104 (Slt.c 10; MxFil.b 94),801575,43.8,final_1.rst
+final-2,caac37f from final-1's placement with the grid and fill rebuilt,whole sign-off,+1.443,0,+0.117,0,1 (TM2.b),801575,43.8,final_1.rst
+drc-3,f653b47 from final-2's placement with the grid rebuilt,kit's TopMetal1/TopMetal2/TopVia2 tables only,,,,,0 in those tables,,,final_1.rst
