@@ -63,20 +63,26 @@ def lattice(name, region, boxes, pitch_x, pitch_y, leftover=None, margin=0.0):
     return top.child_instances() - before
 
 
-# metals: spacing to drawn metal, box width and height, pitch (um), whether the routes run along x, and whether
-# 2 um squares go into the gaps ahead of the strips
+# metals: spacing to drawn metal, box width and height, pitch (um), and the smaller pieces that go into the gaps
+# the boxes left, each as its width, height and the shift of its raster in pitches
 # metal1 boxes sit midway between the rails on the row pitch, so they also fill the rows between cells
+strips_x = [(4.0, 1.0, 0.0), (4.0, 1.0, 0.5)]
+square = [(2.0, 2.0, 0.0)]
+# in the logic, pin vias and routes leave gaps of 2 to 3 um on metal2 to metal4, which the kit's least filler
+# width (1 um) and spacing (0.42 um) fill best: short strips along the routes, then squares on four rasters. With
+# 4 um strips and 0.5 um spacing, one 800 um window of metal2 stayed under the kit's 25% (M2Fil.h).
+least = [(1.0, 1.0, shift) for shift in (0.0, 0.25, 0.5, 0.75)]
 metals = [
-    ("Metal1", 8, 0.6, 2.6, 2.0, 3.4, 3.78, True, False),
-    ("Metal2", 10, 0.5, 3.0, 3.0, 3.6, 3.6, False, True),
-    ("Metal3", 30, 0.5, 3.2, 3.2, 4.8, 4.8, True, True),
-    ("Metal4", 50, 0.5, 3.2, 3.2, 4.8, 4.8, False, True),
-    ("Metal5", 67, 0.5, 3.2, 3.2, 4.8, 4.8, True, True),
-    ("TopMetal1", 126, 3.2, 8.0, 8.0, 12.0, 12.0, None, False),
-    ("TopMetal2", 134, 3.2, 8.0, 8.0, 12.0, 12.0, None, False),
+    ("Metal1", 8, 0.6, 2.6, 2.0, 3.4, 3.78, strips_x),
+    ("Metal2", 10, 0.42, 3.0, 3.0, 3.6, 3.6, square + [(1.0, 2.0, 0.0), (1.0, 2.0, 0.5)] + least),
+    ("Metal3", 30, 0.42, 3.2, 3.2, 4.8, 4.8, square + [(2.0, 1.0, 0.0), (2.0, 1.0, 0.5)] + least),
+    ("Metal4", 50, 0.42, 3.2, 3.2, 4.8, 4.8, square + [(1.0, 2.0, 0.0), (1.0, 2.0, 0.5)] + least),
+    ("Metal5", 67, 0.5, 3.2, 3.2, 4.8, 4.8, square + strips_x),
+    ("TopMetal1", 126, 3.2, 8.0, 8.0, 12.0, 12.0, []),
+    ("TopMetal2", 134, 3.2, 8.0, 8.0, 12.0, 12.0, []),
 ]
 open_area = inner - ring - black
-for name, layer, space, width, height, pitch_x, pitch_y, along_x, squares in metals:
+for name, layer, space, width, height, pitch_x, pitch_y, pieces in metals:
     drawn = shapes(layer, 0) + shapes(layer, 2)
     region = open_area - drawn.sized(um(space))
     if layer in (8, 10, 30, 50):
@@ -86,21 +92,14 @@ for name, layer, space, width, height, pitch_x, pitch_y, along_x, squares in met
     leftover = db.Region()
     count = lattice(f"FILL_{name}", region, [(layer, 22, (left, bottom, left + width, bottom + height))], pitch_x, pitch_y,
                     leftover, space)
-    # squares and then strips of the least filler area (4 um2) along the routes, in the gaps that the large boxes
-    # left. The strips go down twice, the second time shifted by half a pitch.
-    if along_x is not None:
-        strip_x, strip_y = (4.0, 1.0) if along_x else (1.0, 4.0)
-        passes = [(0.0, strip_x, strip_y), (0.5, strip_x, strip_y)]
-        if squares:
-            passes.insert(0, (0.0, 2.0, 2.0))
-        for index, (shift, size_x, size_y) in enumerate(passes):
-            rest = db.Region()
-            offset_x = shift * (size_x + space)
-            offset_y = shift * (size_y + space)
-            count += lattice(f"FILL_{name}_small_{index}", leftover,
-                             [(layer, 22, (offset_x, offset_y, offset_x + size_x, offset_y + size_y))],
-                             size_x + space, size_y + space, rest, space)
-            leftover = rest
+    for index, (size_x, size_y, shift) in enumerate(pieces):
+        rest = db.Region()
+        offset_x = shift * (size_x + space)
+        offset_y = shift * (size_y + space)
+        count += lattice(f"FILL_{name}_small_{index}", leftover,
+                         [(layer, 22, (offset_x, offset_y, offset_x + size_x, offset_y + size_y))],
+                         size_x + space, size_y + space, rest, space)
+        leftover = rest
     print(f"fill: {name} {count} boxes")
 
 # activ under poly, both as filler, only where no cell stands
