@@ -37,3 +37,5 @@ ci-l1-1,4a73106 on a clean clone (continuous integration),function checks and fl
 final-6,411afe2 from a clean checkout (make signoff),stopped by hand after the crossing check failed on the PCI side's wake request (no entry in the crossing list),+1.431,0,+0.143,0,not run,,,final_7.rst
 final-7,702d9b0 from a clean checkout (make signoff),whole sign-off and the project's checks; SIGNOFF FAIL (gatesim: a PHY-model check read the netlist's start values; drc: M2Fil.h in one window),+1.417,0,+0.122,0,1 (M2Fil.h; 1138 Pad.fR inside the kit's pad cells not counted),816527,44.1,final_7.rst
 gatesim-1,47ef2be (PHY model waits for its start-up) on final-7's netlists (signoff run --only gatesim),gate-level bench with memory BIST: 24 of 24 passed,,,,,,,,final_7.rst
+fill-1,aaf133e's fill script on final-7's sealed GDS (cropped variants around the failing window, then the whole die),metal fill only; least Metal2 window 28.1% (23.1% before),,,,,,,,final_8.rst
+final-8,1fd79d2 from a clean checkout (make signoff),whole sign-off and the project's checks; SIGNOFF OPEN (mutants and routing open; DRC and gatesim pass),+1.417,0,+0.122,0,0 (1138 Pad.fR inside the kit's pad cells not counted),816527,44.1,final_8.rst
