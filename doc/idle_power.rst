@@ -45,6 +45,7 @@ Result
 ------
 
 All figures come from the closing run final-7 (commit 702d9b0), whose routed netlist and DEF the check read. The
+closing run final-8 (commit 1fd79d2) built the same netlist and DEF and repeated every figure of the check. The
 workload's full-load window held 19 downstream and 26 upstream transfers, 1,216 and 1,664 data phases. In the idle
 run the chip's transmitter entered L0s once and left it for the request, and the link entered L1 once, after its
 1,000 idle cycles, and stayed there to the end of the run with no exit and no UpdateFC.

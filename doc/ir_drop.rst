@@ -283,7 +283,8 @@ Release 1.2
 
 Release 1.2 adds L1 and a root gate that stops the ``pclk`` tree there, with a wake branch ahead of it. The power virus
 keeps the link in L0, so the root gate is open throughout it. On final-7 (commit 702d9b0), sign-off's power check gave
-59.2 mW for the chip, and the drop stays far inside the limit:
+59.2 mW for the chip, and the drop stays far inside the limit. The closing run final-8 (commit 1fd79d2) built the same
+layout under a new metal fill, and its power and IR checks gave the same power and worst drop:
 
 .. list-table::
    :header-rows: 1

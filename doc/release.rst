@@ -4,23 +4,58 @@ Releases
 Each release is the routed chip of one closing run, a ``make signoff`` from a clean checkout with an empty build
 folder, and is rebuilt from the commit named here. The chip is not signed off in any release.
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds link state L1, entered on D3hot and by active-state power management, L2/L3 Ready after PME_TO_Ack,
 and a root gate that stops the ``pclk`` tree in both, with a wake branch ahead of it, and measures idle power with ASPM
-L1 enabled. It is a functional revision of release 1.1, with the outline, the pad ring and the floorplan unchanged. Its
-first closing run, final-7 (commit 702d9b0), gave ``SIGNOFF FAIL siracusa_ppb (not signed off): 26 passed; failed:
-gatesim, drc; open: mutants, routing``. The gate-level failure came from a check of the bench's PHY model, since
-corrected, and one window of the layout is short of Metal2 fill density. The run record final-7 gives the details. The
-release waits for a closing run without these two, and for its release run.
+L1 enabled. It is a functional revision of release 1.1, with the outline, the pad ring and the floorplan unchanged.
+The specification, the design review, the link's protocol model, the RTL, the bench, the PHY model, the idle-power
+check and the metal fill changed. Its closing run is final-8, ``make signoff`` from a clean checkout of commit
+1fd79d2. The commits after 1fd79d2 change documents, run records and the reasons in the open-item list only, so
+final-8 stands for the release commit.
+
+Verdict
+~~~~~~~
+
+final-8 gave ``SIGNOFF OPEN siracusa_ppb (not signed off): 28 passed; open: mutants, routing``, and the project's own
+checks passed, idle power included (12.5% of full load). The run took 146 minutes. The first closing run of this
+RTL, final-7 (commit 702d9b0), had failed on a check of the bench's PHY model and on one window of Metal2 fill
+density. The run records final-7 and final-8 give the details.
+
+The release run is ``signoff run signoff/siracusa_ppb.toml --release`` on a clean checkout of the release commit, with
+final-8's build folder.
+
+The items that stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on final-8
+     - Cause
+   * - ``routing``, top layer (sign-off command)
+     - 67 nets above Metal5, all of them signal ports on their bond pads
+     - The check counts the bond pads, which are TopMetal2, as signal routing. The project's top-layer check stands in
+       and passes: no signal wire or via above Metal5.
+   * - ``mutants``, all modules (sign-off command)
+     - 24 of 30 caught, bar 26
+     - Every survivor changes no value at any pin, and the specification gives the reason for each. ``make
+       tx-l0s-code`` proves survivor 6 unreachable. The command proved none of them equivalent in its time.
+   * - bench time (project's figure)
+     - 72 s in sign-off, against near 40 s
+     - The 2 ms hot-reset hold and 26 link trainings that the specification fixes, and four ``perst_n`` pulses with
+       memory BIST and training that the L1 cases added.
+
+What changed for a user
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1
-     - Release 1.2 (final-7)
+     - Release 1.2
    * - Link Capabilities
      - 00004411h
      - 0001CC11h (ASPM Support L0s and L1, L1 Exit Latency 4 us to less than 8 us)
@@ -52,6 +87,86 @@ release waits for a closing run without these two, and for its release run.
    * - full load, standard cells
      - 6.27 mW
      - 6.52 mW, for a larger ``pclk`` tree (idle-power description)
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The hand-off folder of final-8, made by ``make handoff`` in the closing run, has this manifest (run 1fd79d2, commit
+1fd79d2 on a clean tree). Compared with release 1.1, the chip's LEF, pad list, shift SDC and the PHY's LEF and Liberty
+views did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``siracusa_ppb.gds``
+     - 127,866,204
+     - ``442a739f3fab72274740e281ee5db056554854585539239a193f6c9918c209a8``
+   * - ``siracusa_ppb.v``
+     - 6,092,575
+     - ``07a87e109b2e723a505f39f5a21e3cbf0d1b32e46f96bfed2942232350ad8217``
+   * - ``siracusa_ppb_power.v``
+     - 7,413,708
+     - ``07c5ed33ef82966fd209442c619390d4106328967393e7e8e1d3be1df5a383d2``
+   * - ``siracusa_ppb.lef``
+     - 20,322
+     - ``e3df5795da749c8496263dde91312bc4caf532ac3600a0aca8f6409ec4ba9f20``
+   * - ``siracusa_ppb_pads.csv``
+     - 6,869
+     - ``caeda495ac6d128c3a6a1f248f1106315fe4d9c50d92a75c6db9335dd9e49bf6``
+   * - ``siracusa_ppb_func.sdc``
+     - 90,309
+     - ``1d772afb35fce8de87c3f69e1492a91ec265d3bfde41722a0084bbe61bfc939f``
+   * - ``siracusa_ppb_shift.sdc``
+     - 29,841
+     - ``d11b9214de9db9c70e7b12fa12bd9d1b011a87214fa872904d6075d829dcb99c``
+   * - ``siracusa_ppb_slow.lib``
+     - 250,155
+     - ``7fcbfeb1d82b1b3a1185d716a291c597e461015b59e1cdae54c22d2f7ea49310``
+   * - ``siracusa_ppb_slow.spef``
+     - 88,484,093
+     - ``529e50841d6cc4e5f2613d097a1a9212c2f59d8dd865d83eaab2816176aa8d38``
+   * - ``siracusa_ppb_typ.lib``
+     - 250,487
+     - ``c0e9e40a5891dbc10bfce81b8aa6321b2a182e9190ac28e230e7a7f1babb6e85``
+   * - ``siracusa_ppb_typ.spef``
+     - 85,090,541
+     - ``9800c2a6f2d091ce97bddf5ee161007ba018988664b705dbbc17566dfc3567d2``
+   * - ``siracusa_ppb_fast.lib``
+     - 252,433
+     - ``7a341cb6ef12b704e8c046c493315d87dee07ee5c28c5a5e2caff54484ed9fca``
+   * - ``siracusa_ppb_fast.spef``
+     - 83,312,366
+     - ``d41cae3fc69deab961ab75c2aada79a670d712a4195ec437eb58be07f6d19757``
+   * - ``phy/pcie_phy.lef``
+     - 10,388
+     - ``beca5ef2e02d7977f0d6884979a82cdef71cdffd09e2b1ca4d0dfc34e7c051ac``
+   * - ``phy/pcie_phy_fast_1p32V_m40C.lib``
+     - 18,875
+     - ``7a887fc19328b50958cb8e132a3b6df9ad8e20c0978d446fb68eaf67c114ee58``
+   * - ``phy/pcie_phy_slow_1p08V_125C.lib``
+     - 18,875
+     - ``61beb0b2bf7c6fb25e1d65c13ff4a2f464345f9352bd991eb09ecc8140e390b2``
+   * - ``phy/pcie_phy_typ_1p20V_25C.lib``
+     - 18,864
+     - ``9029e9afa324aea446e4a118a7462625eb804836c09b673da78381d21fc327db``
+   * - ``phy/pcie_phy_stand_in.gds``
+     - 3,999,662
+     - ``d722f4a226e12ad6e537a769b7b9734dd883ea0a30427d94a6aa691da04a30fe``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* No bench run sets Extended Synch, so the 1,024 TS1 of Recovery with Extended Synch, and the UpdateFC interval, the
+  replay allowance and the completion timeout under it, are not simulated. No run holds back the partner's credits
+  while the link is idle. The design review lists each with its case.
+* Clock-tree synthesis placed the ``pclk`` root gate in the middle of the core, among its loads, and not beside the
+  PHY's ``pclk`` pin with the rest of the wake branch. Its enable meets timing with +0.543 ns at the slow corner on
+  final-7's layout, which final-8 repeats (IR-drop description).
+* Release 1.1's weaknesses stand where this list does not replace them. The receiver's L0s timeout to Recovery and
+  ``perst_n`` in L0s now run in the bench.
 
 Release 1.1
 -----------
