@@ -23,8 +23,28 @@ checks passed, idle power included (12.5% of full load). The run took 146 minute
 RTL, final-7 (commit 702d9b0), had failed on a check of the bench's PHY model and on one window of Metal2 fill
 density. The run records final-7 and final-8 give the details.
 
-The release run is ``signoff run signoff/siracusa_ppb.toml --release`` on a clean checkout of the release commit, with
-final-8's build folder.
+The release run (release-3) is ``signoff run signoff/siracusa_ppb.toml --release`` on a clean checkout of the release
+commit 686dd15, with final-8's build folder, since only documents, run records and the open items' reasons changed
+after 1fd79d2. It took 34 minutes. The release bars accept no open item, so the routing and mutants rows fail there,
+and every other check passed. It printed:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 1263 s
+           fail top_layer: 67 nets above Metal5: pci_ad[0] on TopMetal2 at 105.000 368.000 um, pci_ad[10] on
+             TopMetal2 at 2645.000 543.000 um, ... and 62 more
+   PASS  gatesim      24 of 24 items passed, 1654 s
+   FAIL  mutants      1 of 2 items passed, 1853 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1870 s
+   PASS  lvs          27 of 27 items passed, 2028 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL siracusa_ppb (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, levels, faults
+
+The command's lines are in ``runs/release_3_signoff.txt``. Its DRC left out the kit's extra rules, as the command
+does for a release of this size, and final-8's DRC ran them with no marker. ``make handoff RUN=final-8`` from the
+release run's checkout gave the 18 files of the table below byte for byte, with a manifest that names run final-8 and
+commit 686dd15 on a clean tree.
 
 The items that stay open:
 

@@ -78,6 +78,14 @@ ports on their TopMetal2 bond pads and nothing else, and the project's top-layer
 mutant draw is that of final-7, with the same six survivors, each with its reason in the specification, and ``make
 tx-l0s-code`` proved survivor 6 unreachable again.
 
+Release run
+~~~~~~~~~~~
+
+release-3 is ``signoff run signoff/siracusa_ppb.toml --release`` on a clean checkout of the release commit 686dd15 with
+final-8's build folder, in 34 minutes. The release bars accept no open item, so it printed ``SIGNOFF FAIL siracusa_ppb
+(not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, levels, faults``, with the same figures
+for both rows. Its lines are in ``runs/release_3_signoff.txt``.
+
 Project's checks
 ~~~~~~~~~~~~~~~~
 

@@ -39,3 +39,4 @@ final-7,702d9b0 from a clean checkout (make signoff),whole sign-off and the proj
 gatesim-1,47ef2be (PHY model waits for its start-up) on final-7's netlists (signoff run --only gatesim),gate-level bench with memory BIST: 24 of 24 passed,,,,,,,,final_7.rst
 fill-1,aaf133e's fill script on final-7's sealed GDS (cropped variants around the failing window, then the whole die),metal fill only; least Metal2 window 28.1% (23.1% before),,,,,,,,final_8.rst
 final-8,1fd79d2 from a clean checkout (make signoff),whole sign-off and the project's checks; SIGNOFF OPEN (mutants and routing open; DRC and gatesim pass),+1.417,0,+0.122,0,0 (1138 Pad.fR inside the kit's pad cells not counted),816527,44.1,final_8.rst
+release-3,686dd15 (release commit of 1.2) on final-8's build folder (signoff run --release),release bars; SIGNOFF FAIL (mutants and routing; no open item is accepted there); 29 passed,+1.417,0,+0.122,0,0,816527,44.1,final_8.rst
