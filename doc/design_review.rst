@@ -408,3 +408,82 @@ corrected as below before the RTL was written.
      - minor
      - In D3hot the queue frees ready and failed entries at once without a discard event, as in a PCI domain reset.
      - ``+test=config`` (a read in the queue at D3hot, no Discard Timer Status, the read started afresh after D0)
+
+Spare cells and metal fixes
+---------------------------
+
+The spare groups, the Revision ID from tie pairs and the way a metal-only fix is made, added for release 1.3, were
+reviewed in the same way by a reviewer who had only the requirements and the changed plan. The cases worked were a
+``pclk`` register added beside ``pipe_mac``, a fix at a PCI output register under the 14 ns output budget, a term added
+to a group clock gate's enable, a spare flip-flop taken into use and what scan then does, a changed Revision ID, the
+fill, density and antenna rules once tie nets are cut, and the spares against idle and power-virus power and the IR
+drop. The reviewer found the group content, the tie fanout, the hold delay cell, the split between metal and base
+layers, the antenna case and the power and drop cases sound. The plan was corrected as below before the layout was
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The fix started from a database rebuilt from the scripts, and its frozen check compared with that rebuild. A
+       rebuild that moved one cell by a site would pass sign-off with masks that do not fit the wafers.
+     - serious
+     - The hand-off folder holds the final DEF beside the GDS with both checksums in its manifest, a fix starts only
+       once ``make handoff`` at the release commit reproduces them, and the frozen check starts from that DEF.
+     - ``make handoff`` of the closing run, which writes the DEF and its checksum
+   * - N2
+     - A spare plain flip-flop taken into use could join no scan chain, so the chip would no longer be full scan, and
+       the scan check would either miss it or fail on every such fix.
+     - moderate
+     - The spare flip-flops are the chains' own scan flip-flop with ``SCD`` and ``SCE`` tied low. A fix links a used
+       one into a chain of its tree that is one flop short. The scan shift check lists the held spares and counts a
+       used one as a chain flop.
+     - scan shift check of the closing run (72 spare flip-flops listed, every chain flop shifted)
+   * - N3
+     - A new register on the nearest clock leaf loads only when that leaf's group gate is open, so a delayed PhyStatus
+       behind the wrong group was never loaded, and the group beside the PHY's ``pclk`` pin runs in L1.
+     - moderate
+     - A new register takes a leaf of the group whose enable covers its load cycles, or the spare clock gate with an
+       enable of its own. The wake group serves only the wake branch, and a leaf with eight sinks is not used.
+     - the specification's rules for a fix; no fix has been made on this layout
+   * - N4
+     - A term added ahead of a group gate's ``GATE`` pin never reaches the branch gate's enable, so the group gate
+       opens under a stopped branch.
+     - moderate
+     - The same term also goes into the branch enable unless the branch is open in all those cycles, and the fix's
+       timing report lists the enable paths of every gate that it touches.
+     - the specification's rules for a fix; no fix has been made on this layout
+   * - N5
+     - The spare clock gate's test enable was tied to ``test_mode``, unlike every other gate, and its enable lacked
+       the reset flag that every group enable has.
+     - minor
+     - ``SCE`` goes to ``scan_en``, and the enable is the load condition or the unit's reset flag.
+     - the specification's rules for a fix
+   * - N6
+     - The interface gave the Revision ID as a literal, and the inventory did not check the eight tie pairs, so a
+       metal revision could leave the bench, the netlist and the layout disagreeing.
+     - minor
+     - The interface names ``ppb_pkg::REVISION_ID``, the fix's patch changes it and the bench's expected value
+       together, and the inventory checks each pair's place, orientation and driving cell against the package.
+     - spare inventory of the closing run (01h from 8 pairs), ``+test=config``
+   * - N7
+     - The group count's share of the design had no stated base, and the largest distance from a cell to a group was
+       printed but bound by nothing.
+     - minor
+     - The inventory states the share of the final layout's standard cells and area, and the spare stage adds groups
+       at the farthest cell until every logic cell has a group within 450 um.
+     - spare stage and inventory of the closing run
+   * - N8
+     - Edge groups at the middle of an edge's pad registers landed south of the north SRAMs, and the claim that a fix
+       there keeps the pad budgets' margins was false.
+     - minor
+     - The registers that drive and sample the PCI pads stand together near the PCI I/O logic in the north-east of the
+       core, not beside the pads, so each edge has one group at the middle of its own registers, and the
+       specification states that a fix's added path is the group's distance from those registers.
+     - spare stage of the closing run (groups ``pads_north``, ``pads_east``, ``pads_west``)

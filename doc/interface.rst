@@ -147,7 +147,7 @@ Registers not listed read 0 and ignore writes. The extended configuration space 
      - Capabilities List (4) reads 1; error bits as the PCI Express specification gives for a bridge's primary side
    * - 08h
      - Revision ID, Class Code
-     - 01h, 060400h
+     - ``ppb_pkg::REVISION_ID`` (01h), 060400h
    * - 0Ch
      - Cache Line Size, Latency Timer, Header Type, BIST
      - Cache Line Size read and write; Header Type 01h; the rest 0

@@ -1258,6 +1258,182 @@ run on the routed netlist, and is checked by sign-off's IR analysis.
 
 The sign-off figure of the static drop, fed at the ten landings, stands in the README with the run that gave it.
 
+Spare cells and metal fixes
+---------------------------
+
+The layout carries spare cells so that a logic fix found after the base layers are made can be made by changing metal
+masks alone. The kit's library has no gate-array cells, so the spares are ordinary standard cells, placed in groups
+before the clock tree and held on tie cells until a fix uses them. The Revision ID is built from tie cells for the same
+reason, so that a metal revision can show itself to software.
+
+Kinds of fix
+~~~~~~~~~~~~
+
+The spare groups are sized for the fixes that a bridge of this kind most often needs. Each kind has an example from
+this design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Example
+     - Spares used
+   * - missing term in a decode
+     - the window decode of ``pci_target`` needs one more term from a Bridge Control bit
+     - a NAND2, NOR2, AOI21 or OAI21 beside the decode
+   * - missing term in a clock-gate enable
+     - the control clock gate of the delayed-transaction queue stops while a discard timer still counts, and its
+       enable needs the timer's running flag
+     - an OR2 ahead of the group gate's ``GATE`` pin, and the same term into the enable of the unit's branch gate
+       (a NOR2 and an inverter of the group), unless the branch is open in every cycle that the term is
+   * - inverted polarity
+     - a status bit of the Secondary Status register reads inverted
+     - an inverter or an XOR2
+   * - register added to a control path
+     - a one-cycle delay of a ``pclk`` handshake beside ``pipe_mac``, or of a ``pci_clk`` flag beside ``pci_master``
+     - a scan flip-flop, clocked from a leaf of the clock group whose registers it joins
+   * - gated clock for a new register
+     - a new ``pci_clk`` status register that only a configuration write loads
+     - the group's clock gate on the unit's branch clock, with ``SCE`` on ``scan_en`` and an enable of the load
+       condition or the unit's reset flag, like every other group gate
+   * - buffer or delay after a fix
+     - a fix's new net misses setup by tens of picoseconds, or a new register's input misses hold at the fast corner
+     - a BUF8 or BUF2 for the long net, the delay cell for hold
+
+A new register never takes the nearest leaf merely because it is near. Behind a group gate it loads only when that
+group loads, so the fix picks a leaf of the group whose enable covers the new register's load cycles, or the group's
+spare clock gate with an enable of its own. The group beside the PHY's ``pclk`` pin serves only fixes of the wake
+branch, because its clock runs in L1. A fix that adds a sink to a leaf picks one with fewer than eight sinks, since
+the library's fanout limit of eight binds clock nets too.
+
+Spare group
+~~~~~~~~~~~
+
+Every group holds the same 28 cells. The gates are of the smallest size, since a fix is made in places of low load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Number
+     - Inputs held
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 8
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 6
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - 9
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+   * - ``sg13g2_inv_4``, ``sg13g2_buf_2``, ``sg13g2_buf_8``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - 4
+   * - ``sg13g2_sdfrbpq_1`` (scan flip-flop with reset)
+     - 2
+     - 10
+   * - ``sg13g2_slgcp_1`` (clock gate with test enable)
+     - 1
+     - 3
+   * - ``sg13g2_antennanp`` (antenna diode for a fix's new route)
+     - 2
+     - 2
+   * - ``sg13g2_tielo``
+     - 6
+     - holds the 44 inputs above, at most eight each
+   * - ``sg13g2_tiehi``
+     - 1
+     - output open, a constant 1 for a fix
+
+A group covers 388 um² of standard-cell area. The flip-flops and the clock gate are the kinds that synthesis, scan and
+the clock tree already use, so a fix adds no new cell kind to timing, scan or power analysis.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+A fix must find a group close enough that its new wires cost little timing. The spare stage of the flow places the
+groups in five sets, by query from the placed design:
+
+* A lattice of 5 x 5 tiles over the core, one group in each tile that holds at least 50 standard cells, at the middle
+  of those cells. The PHY leaves 24 tiles with logic.
+* One more group at the middle of the registers of each unit with dense control logic: ``dll_tx``, ``dll_rx``,
+  ``tl_rx``, ``tl_tx``, the delayed-transaction queue, ``pci_master`` and ``pci_target``.
+* One group for each of the north, east and west edges, at the middle of the registers that drive or sample that
+  edge's PCI signal pads.
+* One group beside the wake branch at the PHY's ``pclk`` pin, on the always-running side of the root gate.
+* More groups, one at a time at the logic cell farthest from any group, until every logic cell has a group within
+  450 um along the routes.
+
+A 450 um route on Metal3 has about 690 ohm and 82 fF at the slow corner, which adds about 0.35 ns behind a BUF2.
+The worst ``pclk`` setup slack is above 1 ns, and most control paths have several ns. The registers behind the PCI
+pads stand together near the PCI I/O logic in the north-east of the core, not beside the pads, so a PCI output register
+that a fix adds or changes uses its edge's group, and its path grows by that group's distance from those registers.
+
+The first four sets give 35 groups, and the reach rule adds one at the north edge of the core, so the layout holds 36
+groups of 1,008 cells. That is 2.3% of the final layout's 44,570 standard cells and 1.7% of their area (spare
+inventory of final-9). The spare stage prints the count and the farthest cell's distance, and the spare inventory
+lists every group with its cells and place.
+
+Holding the spares
+~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, the diodes' pins included, is on a ``sg13g2_tielo`` net of its own group, so each gate sits at a
+fixed state and draws only leakage. The flip-flops have ``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` low, so they
+are held in reset with no clock. The clock gate has ``CLK``, ``GATE`` and ``SCE`` low. Outputs are left open. A fix frees
+an input by removing the tie net's Via1 on that pin and the stub of Metal2 above it, and drives it from its new net.
+
+The spares are created after scan stitching, so they stay out of the scan chains, and the scan shift check lists them
+as spares. A fix that uses a spare flip-flop ties its ``SCE`` to ``scan_en`` and links ``SCD`` and ``Q`` into a chain of
+the same clock tree that is one flop short, between two neighbours, so the chains stay balanced within one flop. The
+scan shift check then finds it in that chain, and it fails on a flip-flop whose ``SCE`` is on a net other than a tie
+and that no chain reaches.
+
+Every spare and tie cell is fixed in place and has ``dont_touch`` set, the flip-flops only once the clock tree is built,
+because the tree builder refuses a flip-flop that is marked earlier. No repair, resizing or tree step then moves,
+sizes or removes them. The spare stage writes the place of every spare, and the inventory generator compares the final
+layout with it and fails on a spare that is missing, has moved, or has an input off its tie net.
+
+Revision ID
+~~~~~~~~~~~
+
+The Revision ID (configuration offset 08h, bits 7:0) comes from ``revision_id``, a wrapper like the clock gates and the
+synchronizers. Each of its eight bits has its own ``sg13g2_tiehi`` and ``sg13g2_tielo``, and the bit's net is on the
+cell that gives the bit's value. Synthesis keeps both cells, so the configuration read logic sees a cell output and
+cannot fold the value in. The layout places each pair side by side in one row, the low cell unmirrored and the high
+cell mirrored, so that their output pins face each other 0.67 um apart. The value is ``ppb_pkg::REVISION_ID``, 01h in
+this release, and the inventory generator checks each pair's place and that each bit's net is on the cell that gives
+that value.
+
+A metal revision changes a bit by moving the bit's net from one cell of its pair to the other. The change stays within
+the pair's footprint. It removes the Via1 on the old pin and draws a Via1 on the other, with the few um of Metal2 that
+join it to the net's existing route. The router chooses the net's access to the pin, so the change reaches Metal2 as
+well as Metal1 and Via1. The bench expects the Revision ID of the RTL, so the fix's patch in ``eco/`` changes
+``ppb_pkg::REVISION_ID`` and the bench's expected value together.
+
+Metal layers and base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix may change Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2, with their fill.
+Every other layer is a base layer and must stay as released: the wells, implants, Activ, GatPoly, Cont, the thick-gate
+and salicide blocks, the Activ and GatPoly fill, and the seal ring's layers below Metal1. The standard cells, the tie
+cells and the spares therefore stay where they are, with their types.
+
+A fix starts from the release's own layout. The hand-off folder holds the final DEF beside the GDS, with the checksums
+of both in its manifest, and the flow rebuilds them byte for byte from the release commit. Before a fix, ``make
+handoff`` at the release commit must reproduce the manifest's checksums, so that the fix's start is the taped-out
+layout and not merely a similar one.
+
+The fix is a script of its own on a copy of that routed database, with any RTL or bench change as a patch in ``eco/``
+that make applies to a copy. The script connects the chosen spares, frees their inputs from the tie nets, routes the
+touched nets incrementally with the rest of the routing held, and writes a new GDS with the fill redone on the metal
+layers only. It has its own sign-off configuration, which includes the same limits and has a ``[frozen]`` table with
+the release's DEF as its start, keeping ``base_layers``, ``pins`` and ``outline``. Sign-off then judges the fix like the
+release, and the frozen check shows that no base layer changed. The timing report of a fix lists every path through a
+changed net, the enable paths of any clock gate that it touches included.
+
 Verification
 ------------
 
