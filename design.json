@@ -10,6 +10,7 @@
     "rtl/clock_mux.sv",
     "rtl/reset_mux.sv",
     "rtl/enable_mux.sv",
+    "rtl/revision_id.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/pad_in.sv",

@@ -459,6 +459,7 @@ module cfg_space
   end
 
   // read
+  logic [7:0]  revision;
   logic [15:0] status_word;
   logic [15:0] sec_status_word;
   logic [31:0] read_value;
@@ -466,13 +467,19 @@ module cfg_space
   assign status_word = {status_err[5:1], 2'b00, status_err[0], 3'b000, 1'b1, 4'd0};
   assign sec_status_word = {sec_status_err[5:1], 2'b01, sec_status_err[0], 8'd0};
 
+  revision_id #(
+    .VALUE (REVISION_ID)
+  ) u_revision (
+    .value (revision)
+  );
+
   always_comb begin
     read_value = 32'd0;
     if (cfg_reg[9:6] == 4'd0) begin
       case (cfg_reg[5:0])
         6'h00: read_value = {DEVICE_ID, VENDOR_ID};
         6'h01: read_value = {status_word, 7'd0, cmd_serr, 1'b0, cmd_parity, 3'd0, cmd_bme, cmd_mem, cmd_io};
-        6'h02: read_value = {24'h060400, REVISION_ID};
+        6'h02: read_value = {24'h060400, revision};
         6'h03: read_value = {16'h0001, 8'd0, cache_line};
         6'h06: read_value = {sec_latency, subordinate_bus, secondary_bus, primary_bus};
         6'h07: read_value = {sec_status_word, io_limit, 4'd0, io_base, 4'd0};
