@@ -58,7 +58,7 @@ include tools/checks.mk
 # the run and the commit. RUN names the run in the manifest.
 RUN ?= $(shell git rev-parse --short HEAD)
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CHIP := $(DESIGN).gds $(DESIGN).v $(DESIGN)_power.v $(DESIGN).lef $(DESIGN)_pads.csv \
+HANDOFF_CHIP := $(DESIGN).gds $(DESIGN).def $(DESIGN).v $(DESIGN)_power.v $(DESIGN).lef $(DESIGN)_pads.csv $(DESIGN)_spares.csv \
   $(foreach mode,func shift,$(DESIGN)_$(mode).sdc) $(foreach corner,slow typ fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 HANDOFF_PHY := pcie_phy.lef $(notdir $(wildcard views/phy/*.lib))
 HANDOFF_FILES := $(HANDOFF_CHIP) $(addprefix phy/,$(HANDOFF_PHY)) phy/pcie_phy_stand_in.gds

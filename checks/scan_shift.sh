@@ -14,12 +14,28 @@ fi
 # cell models from the typical liberty, which gives the clock gate no function, so it has a model of its own here
 yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
 
-# every scan flop, stitched or not, since the chains must hold them all
-flops=$(grep -c '\.SCD(' "$netlist" || true)
-if [ "$flops" -eq 0 ]; then
+# every scan flop, stitched or not, since the chains must hold them all, but for the spares whose scan enable is
+# still on their group's tie net
+read -r flops spares < <(python3 - "$netlist" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+flops = 0
+spares = 0
+for name, pins in re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S):
+    enable = re.search(r"\.SCE\(([^)]*)\)", pins)
+    if name.startswith("spare_") and enable and enable.group(1).strip().startswith("spare_"):
+        spares += 1
+    else:
+        flops += 1
+print(flops, spares)
+EOF
+)
+if [ -z "$flops" ] || [ "$flops" -eq 0 ]; then
   echo "SCAN FAIL $netlist has no scan flops"
   exit 1
 fi
+echo "SCAN spare flops: $spares, held on their tie nets and in no chain"
 
 iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o "$work/scan_shift.vvp" \
   checks/scan_shift/scan_shift_tb.sv \

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-read_db build/flow/3_3_place_dp.odb
+read_db build/flow/3_4_spares.odb
 source flow/scenes.tcl
 set build build/backend
 
@@ -9,6 +9,13 @@ set build build/backend
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}[tool_options CTS_ARGS]
 report_clock_skew -clocks {pclk pci_clk}
+
+# spare flip-flops kept from here on; the tree builder refuses one marked earlier
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # constraints again with the tree, so port budgets count from its mean arrival
 set ::clock_tree_built 1

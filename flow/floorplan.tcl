@@ -12,6 +12,17 @@ read_verilog $build/synth/$design.v
 link_design $design
 read_sdc $sdc
 
+# the revision id's tie pairs stay as synthesis left them, so that a metal revision finds both cells of each bit
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *.u_revision.g_bit* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      [$term getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # die from the longest pad row
 set ring_side [expr {$most_pads_on_a_side * ($pad_width + $pad_gap) + $pad_gap}]
 set die_side [expr {ceil((2 * ($seal_ring + $bond_pad + $pad_height) + $ring_side) / 10.0) * 10.0}]
