@@ -21,7 +21,7 @@ GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.g
   $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
   $(abspath $(FINAL)/pcie_phy.gds)
 
-.PHONY: cts route eco finish gds picture views power signoff-layout signoff-full
+.PHONY: cts route eco finish gds picture views power signoff-layout signoff-full spare-inventory-test
 
 cts: $(BACKEND)/4_cts.odb
 route: $(BACKEND)/5_2_route.odb
@@ -29,13 +29,13 @@ eco: $(BACKEND)/6_eco.odb
 finish: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).odb
 power: $(BACKEND)/power/sources.toml
 gds: $(FINAL)/$(DESIGN).gds
-picture: $(FINAL)/$(DESIGN).png
-views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_power.v $(FINAL)/$(DESIGN)_pads.csv \
+picture: $(FINAL)/$(DESIGN).png $(FINAL)/$(DESIGN)_spares.png
+views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN)_spares.csv $(FINAL)/$(DESIGN).lef $(FINAL)/$(DESIGN).v $(FINAL)/$(DESIGN)_power.v $(FINAL)/$(DESIGN)_pads.csv \
   $(foreach mode,func shift,$(FINAL)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,slow typ fast,$(FINAL)/$(DESIGN)_$(corner).lib $(FINAL)/$(DESIGN)_$(corner).spef)
 
 # one checkpoint per stage, each from the one before
-$(BACKEND)/4_cts.odb: $(FLOW)/3_3_place_dp.def $(call src,flow/cts.tcl $(BACKEND_TIMING))
+$(BACKEND)/4_cts.odb: $(FLOW)/3_4_spares.odb $(call src,flow/cts.tcl $(BACKEND_TIMING))
 	mkdir -p $(@D)
 	$(LAYPNR) flow/cts.tcl > $(BACKEND)/4_cts.log 2>&1 || (tail -20 $(BACKEND)/4_cts.log; false)
 $(BACKEND)/5_2_route.odb: $(BACKEND)/4_cts.odb $(call src,flow/route.tcl $(BACKEND_TIMING))
@@ -75,6 +75,33 @@ $(FINAL)/$(DESIGN)_pads.csv: $(FINAL)/$(DESIGN).odb $(call src,flow/pad_list.tcl
 	openroad -exit -no_init flow/pad_list.tcl > $(BACKEND)/pad_list.log 2>&1 || (tail -20 $(BACKEND)/pad_list.log; false)
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def $(call src,flow/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BACKEND)/picture.log 2>&1 || (tail -20 $(BACKEND)/picture.log; false)
+
+# the spare inventory from the final layout, held to the spare stage's record, and the picture of the groups
+SPARE_INVENTORY = python3 flow/spare_inventory.py $(1) $(FLOW)/spares_placed.csv $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  rtl/ppb_pkg.sv $(2)
+$(FINAL)/$(DESIGN)_spares.csv: $(FINAL)/$(DESIGN).def $(FLOW)/3_4_spares.odb $(call src,flow/spare_inventory.py rtl/ppb_pkg.sv)
+	$(call SPARE_INVENTORY,$<,$@.new) > $(BACKEND)/spare_inventory.log 2>&1 || (tail -20 $(BACKEND)/spare_inventory.log; false)
+	mv $@.new $@
+	grep -E "^(spare|revision)" $(BACKEND)/spare_inventory.log
+$(FINAL)/$(DESIGN)_spares.png: $(FINAL)/$(DESIGN)_spares.csv $(call src,flow/gds/spares_picture.py)
+	$(KLAYOUT) -r flow/gds/spares_picture.py -rd def_file=$(FINAL)/$(DESIGN).def -rd "lefs=$(GDS_LEFS)" -rd inventory=$< \
+	  -rd output=$@ > $(BACKEND)/spares_picture.log 2>&1 || (tail -20 $(BACKEND)/spares_picture.log; false)
+
+# the inventory must refuse a layout with one spare moved by a site and one with a spare input taken off its tie
+spare-inventory-test: $(FINAL)/$(DESIGN)_spares.csv
+	rm -rf $(BACKEND)/spare_inventory_test
+	mkdir -p $(BACKEND)/spare_inventory_test
+	awk '!done && /^ *- spare_.* FIXED \( /{$$(NF-4) += 480; done = 1} 1' $(FINAL)/$(DESIGN).def > $(BACKEND)/spare_inventory_test/moved.def
+	! cmp -s $(FINAL)/$(DESIGN).def $(BACKEND)/spare_inventory_test/moved.def
+	! $(call SPARE_INVENTORY,$(BACKEND)/spare_inventory_test/moved.def,$(BACKEND)/spare_inventory_test/moved.csv) \
+	  > $(BACKEND)/spare_inventory_test/moved.log 2>&1
+	grep -m1 "^FAIL .* moved from" $(BACKEND)/spare_inventory_test/moved.log
+	sed '0,/( spare_\([a-z0-9_]*\)_nand2_a A )/s//( spare_\1_nand2_a B )/' $(FINAL)/$(DESIGN).def > $(BACKEND)/spare_inventory_test/untied.def
+	! cmp -s $(FINAL)/$(DESIGN).def $(BACKEND)/spare_inventory_test/untied.def
+	! $(call SPARE_INVENTORY,$(BACKEND)/spare_inventory_test/untied.def,$(BACKEND)/spare_inventory_test/untied.csv) \
+	  > $(BACKEND)/spare_inventory_test/untied.log 2>&1
+	grep -m1 "^FAIL .*nand2_a/A is on None" $(BACKEND)/spare_inventory_test/untied.log
+	@echo "spare inventory test: the inventory failed on the moved and the untied spare, as it must"
 
 # hand-off views: a timing model and parasitics for each corner, and from the slow session also the abstract and
 # the constraints of both modes as read

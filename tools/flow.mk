@@ -8,12 +8,13 @@ PHY_VIEWS := $(wildcard views/phy/*)
 comma := ,
 space := $(subst ,, )
 
-.PHONY: synth floorplan global-place place floorplan-check floorplan-check-test equiv signoff-early
+.PHONY: synth floorplan global-place place spares floorplan-check floorplan-check-test equiv signoff-early
 
 synth: $(FLOW)/synth/$(DESIGN).v
 floorplan: $(FLOW)/2_5_pdn.odb
 global-place: $(FLOW)/3_2_scan_stitch.def
 place: $(FLOW)/3_3_place_dp.def
+spares: $(FLOW)/3_4_spares.odb
 
 # the i/o library without the analog pad's arc from its pad to itself, which stops gatesyn's mapping
 $(FLOW)/lib/sg13g2_io_slow.lib: $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(call src,tools/io_lib.awk)
@@ -46,6 +47,11 @@ $(FLOW)/3_2_scan_stitch.def: $(FLOW)/3_1_place_gp.odb $(call src,flow/scan_stitc
 $(FLOW)/3_3_place_dp.def: $(FLOW)/3_2_scan_stitch.def $(call src,flow/detail.tcl $(FLOW_SCRIPTS) constraints/func.sdc)
 	$(LAYPNR) flow/detail.tcl > $(FLOW)/3_3_place_dp.log 2>&1 || (tail -20 $(FLOW)/3_3_place_dp.log; false)
 	grep -E "worst setup slack|^(pclk|pci_clk) " $(FLOW)/3_3_place_dp.log
+
+# spare cell groups and the revision id's tie pairs, fixed in free sites before the clock tree
+$(FLOW)/3_4_spares.odb: $(FLOW)/3_3_place_dp.def $(call src,flow/spares.tcl $(FLOW_SCRIPTS))
+	$(LAYPNR) flow/spares.tcl > $(FLOW)/3_4_spares.log 2>&1 || (tail -20 $(FLOW)/3_4_spares.log; false)
+	grep -E "^spare groups" $(FLOW)/3_4_spares.log | tail -1
 
 # floorplan and scan targets on the placed design, and the same check seen to fail on a spoiled copy
 floorplan-check: $(FLOW)/3_3_place_dp.def $(call src,checks/floorplan.sh checks/floorplan.tcl checks/floorplan_core.tcl)
