@@ -31,7 +31,8 @@ ci:
 
 # the whole sign-off of the chip from a clean checkout, with the project's own checks beside it
 signoff: handoff finish phy-views
-	$(MAKE) -j3 signoff-full checks
+	$(MAKE) -j3 signoff-full $(CHECKS_BESIDE_SIGNOFF)
+	$(MAKE) supply-current
 
 # drop maps of the core supplies in doc/, from the ir folder of a sign-off run
 IR_RUN ?= $(BUILD)/backend/signoff

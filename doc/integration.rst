@@ -39,6 +39,10 @@ emptied.
        ``phy/pcie_phy_fast_1p32V_m40C.lib``
    * - PHY stand-in layout, drawn from its abstract
      - ``phy/pcie_phy_stand_in.gds``
+   * - placed and routed layout, the start of any metal-only fix
+     - ``siracusa_ppb.def``
+   * - spare cells and Revision ID tie pairs, by group, cell and place
+     - ``siracusa_ppb_spares.csv``
 
 The netlist holds every standard cell of the routed layout, antenna diodes, tie and hold delay cells included, the nine
 SRAMs, the PHY and the I/O cells of the signal and supply pads. Row fillers, bond pads, corner cells and I/O fillers are
@@ -249,6 +253,54 @@ Memory BIST has no start pin. It runs after every rising edge of ``perst_n``, so
 ``perst_n`` with the reference clock and ``pci_clk`` running. With ``test_mode`` high and ``scan_en`` low,
 ``pci_ad[16]`` shows that BIST is done and ``pci_ad[17]`` that all nine SRAMs passed. In functional mode, configuration
 register 74h holds the done bit and one pass bit for each SRAM.
+
+Metal-only fixes
+----------------
+
+The layout holds 36 groups of spare cells and the Revision ID's eight tie pairs, so that a logic fix after the base
+layers are made changes only Metal1 to TopMetal2 and their vias. The specification gives the content of a group, the
+rules for clocks, scan and clock-gate enables in a fix, and the split between metal and base layers.
+``siracusa_ppb_spares.csv`` is the input of a fix. It has one row per spare cell and per tie cell of the Revision ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``group``
+     - the group's name: ``tCR`` for the lattice tile in column C and row R, a unit's name, ``pads_north``,
+       ``pads_east`` and ``pads_west``, ``wake``, ``reachN``, or ``revision_id_N`` for bit N's tie pair
+   * - ``set``
+     - ``lattice``, ``unit``, ``pads``, ``wake``, ``reach`` or ``revision``
+   * - ``instance``, ``cell``
+     - the instance name in the netlist and DEF, and its library cell
+   * - ``x_um``, ``y_um``, ``orient``
+     - the lower-left corner and orientation, as in the DEF
+   * - ``output``
+     - ``open`` for a spare, ``tie`` for a tie-low that holds the group's inputs, ``drives`` or ``open`` for a
+       Revision ID cell
+
+A fix is made in this order.
+
+1. At the release commit, ``make handoff`` must reproduce the checksums of the released manifest, the DEF and the GDS
+   among them. The fix then starts from the routed database of that build.
+2. The changed logic is written in the RTL, as a patch in ``eco/``, and synthesized, so that equivalence can later
+   compare the fixed netlist with it. A change of the Revision ID changes ``ppb_pkg::REVISION_ID`` and the bench's
+   expected value in the same patch.
+3. The spares for each changed cone are taken from the nearest group with free cells of the kinds it needs, by the
+   places in the inventory. Every input that a fix uses is disconnected from its tie net, and every spare output it
+   uses is connected to its new net.
+4. The fix script is an OpenROAD script on a copy of the routed database. It removes the wires of every touched net,
+   routes those nets incrementally (``global_route -start_incremental``, the edits, ``global_route -end_incremental``,
+   ``detailed_route``) and leaves every other net's wires in place.
+5. The GDS is merged and sealed as for the release, and the metal fill is redone on Metal1 to TopMetal2 only. The
+   Activ and GatPoly fill and every cell stay as released.
+6. A sign-off configuration of the fix includes the same limits file and has a ``[frozen]`` table with the released
+   DEF as its start and ``base_layers``, ``pins`` and ``outline`` kept, so that sign-off shows that no base layer
+   moved.
+
+No fix has been made on this layout, so the procedure has not yet been exercised, and the frozen table's layer names
+for this kit are to be set with the first fix.
 
 Open items
 ----------

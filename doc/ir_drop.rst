@@ -350,6 +350,273 @@ crossings: the wake request from ``pci_clk`` reaches its synchronizer with +4.48
 RxElecIdle from the PHY reaches its own with +3.984 ns of setup and +3.252 ns of hold. The drop maps in this description
 stay those of final-4.
 
+Current density
+---------------
+
+The supply grid's current density is checked by ``checks/supply_current.py`` (``make supply-current
+IR_RUN=<sign-off folder>``) on the per-resistor currents that sign-off's IR analysis writes for VDD and VSS. A resistor
+of the analysis on one layer is a wire segment, and one between two layers is a group of via cuts. Widths and cut counts
+come from the routed layout that the run analysed: the special wires, the enclosures and cuts of their vias, the
+chip's supply pins, which the analysis turns into wires, and the supply pins of every instance from its LEF (standard
+cell rails, the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` strips on Metal4, and the pad ring). A segment is judged
+against the drawn width of the widest shape that holds each part of it, and the narrowest such width along the
+segment counts. Pin pieces that abut along one line, such as the pad ring across its filler cells, are joined first.
+The analysis splits a via array wider than its node pitch into groups of cuts. The groups that fall on one via are
+added up, and the via is judged per cut, with its cuts shared evenly among its groups and the largest group applied.
+
+The analysis runs at the power virus's power. On final-8 the current into the grid at the ten feed points adds
+up to 9.856 mA on each net, which is the 11.827 mW of the 43,828 instances of the analysis at 1.2 V (sign-off gives
+59.197 mW for the chip, of which 47.362 mW is in the pads, which leaves 11.835 mW for the core). The check fails
+unless the two agree within 1%, and then multiplies every current by 1.25. It also fails on a missing file, a line
+that does not parse, a layer without a limit and a resistor that lies on no shape of the layout.
+
+The limits are read at run time from ``DCCURRENTDENSITY AVERAGE`` in the kit's technology LEF. The kit's process
+specification (SG13G2 Process Specification, 2.15 Maximum Current Densities) gives the same figures as maximum DC
+current densities for 11 years of operation at 105 °C, and its note A.v (Maximum Current Density of Metal Lines,
+Contacts and Vias) states that they were estimated from electromigration measurements for less than 0.01% failures.
+The kit gives no figure at 125 °C, the temperature of the slow corner, and no AC, RMS or peak limit. For wires up to
+0.36 um on Metal1 and 0.3 um on Metal2 to Metal5 the specification allows a fixed 0.36 mA and 0.6 mA, more than the
+LEF's figure per width, and the check keeps the LEF's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Limit
+   * - Metal1
+     - 1 mA per um of width
+   * - Metal2 to Metal5
+     - 2 mA per um
+   * - TopMetal1
+     - 15 mA per um
+   * - TopMetal2
+     - 16 mA per um
+   * - Via1 to Via4
+     - 0.4 mA per cut
+   * - TopVia1
+     - 1.4 mA per cut
+   * - TopVia2
+     - 10 mA per cut
+
+The check judged 481,142 resistors of VDD and 476,436 of VSS on final-8, and every one is within its limit at 1.25
+times the power virus. The table gives the worst segment or via of each layer, its share of the limit, and the first
+node of the segment or the centre of the via (x, y in um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD
+     - VSS
+   * - Metal1, rails
+     - 0.048 mA in 0.44 um, 10.9% (1047.6, 756.0)
+     - 0.064 mA in 0.44 um, 14.6% (1091.0, 706.9)
+   * - Metal1, cell supply fingers
+     - 0.036 mA in 0.26 um, 13.7% (1029.3, 1399.3)
+     - 0.041 mA in 0.26 um, 15.9% (1074.2, 714.1)
+   * - Via1
+     - 0.0051 mA per cut, 1.3% (1152.8, 695.5)
+     - 0.0065 mA per cut, 1.6% (1102.8, 706.9)
+   * - Metal2
+     - 0.0047 mA in 0.29 um, 0.8% (1050.5, 756.0)
+     - 0.0050 mA in 0.29 um, 0.9% (1098.1, 714.4)
+   * - Via2
+     - 0.0036 mA per cut, 0.9% (1052.8, 710.6)
+     - 0.0046 mA per cut, 1.2% (1102.8, 706.9)
+   * - Metal3
+     - 0.0010 mA in 0.20 um, 0.3% (1050.5, 756.0)
+     - 0.091 mA in 18 um, 0.3% (2461.0, 1465.0)
+   * - Via3
+     - 0.0036 mA per cut, 0.9% (1052.8, 710.6)
+     - 0.0046 mA per cut, 1.1% (1102.8, 706.9)
+   * - Metal4
+     - 0.063 mA in 4.42 um, 0.7% (1047.5, 2354.7)
+     - 0.056 mA in 2.81 um, 1.0% (410.8, 1299.4)
+   * - Via4
+     - 0.0042 mA per cut, 1.0% (1052.8, 710.6)
+     - 0.0053 mA per cut, 1.3% (1102.8, 706.9)
+   * - Metal5
+     - 0.047 mA in 3 um, 0.8% (1056.2, 2385.1)
+     - 0.083 mA in 3 um, 1.4% (1092.2, 2372.8)
+   * - TopVia1
+     - 0.0058 mA per cut, 0.4% (1052.8, 710.6)
+     - 0.0073 mA per cut, 0.5% (1102.8, 706.9)
+   * - TopMetal1
+     - 1.10 mA in 11 um, 0.7% (328.3, 1153.5)
+     - 0.84 mA in 10 um, 0.6% (1102.8, 2370.7)
+   * - TopVia2
+     - 0.059 mA per cut, 0.6% (370.3, 1251.5)
+     - 0.079 mA per cut, 0.8% (356.8, 1301.5)
+   * - TopMetal2
+     - 1.46 mA in 10 um, 0.9% (333.8, 1251.5)
+     - 1.93 mA in 10 um, 1.2% (349.8, 1301.5)
+
+Metal1 is the only layer above a few percent. Its worst rails lie in the link-layer spot beside the PHY that the drop
+maps show, and the 0.26 um fingers are the supply pins of two clock buffers, inside the cells. In the core, Metal2 and
+Metal3 carry current only in the via stacks from the rails to Metal5, whose enclosures set the 0.29 um and 0.20 um
+widths. The Metal4 figures are on the SRAMs' supply strips, and the worst VSS Metal3 figure is on the pad ring. The
+largest ratio of the chip is 15.9%, so a derating of the limits for 125 °C by less than a factor of 6.3 would still
+leave every segment within its limit. The kit gives no such derating.
+
+The next table gives the current into the grid at each feed point at 1.25 times, and the worst segment or via of the
+pad's pin and its landing straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad
+     - Into the grid
+     - Worst segment or via
+     - Share of its limit
+   * - VDD
+     - 9 (``u_pad_vdd_0``)
+     - 2.01 mA
+     - 1.10 mA in the pad's 15 um TopMetal2 pin
+     - 0.46%
+   * - VDD
+     - 14 (``u_pad_vdd_4``)
+     - 1.99 mA
+     - 1.13 mA in the pad's 15 um TopMetal2 pin
+     - 0.47%
+   * - VDD
+     - 39 (``u_pad_vdd_1``)
+     - 2.46 mA
+     - 1.52 mA in the pad's 15 um TopMetal2 pin
+     - 0.63%
+   * - VDD
+     - 86 (``u_pad_vdd_2``)
+     - 2.51 mA
+     - 1.38 mA in an 18.33 um TopMetal2 strap
+     - 0.47%
+   * - VDD
+     - 61 (``u_pad_vdd_3``)
+     - 3.35 mA
+     - 2.11 mA in the pad's 15 um TopMetal2 pin
+     - 0.88%
+   * - VSS
+     - 10 (``u_pad_vss_0``)
+     - 1.99 mA
+     - 1.18 mA in a 19.4 um TopMetal1 strap
+     - 0.41%
+   * - VSS
+     - 15 (``u_pad_vss_4``)
+     - 2.01 mA
+     - 0.97 mA in the pad's 18 um TopMetal1 pin
+     - 0.36%
+   * - VSS
+     - 40 (``u_pad_vss_1``)
+     - 2.42 mA
+     - 0.039 mA per cut in the 55-cut TopVia2 landing array (1.22 mA in all)
+     - 0.39%
+   * - VSS
+     - 87 (``u_pad_vss_2``)
+     - 2.22 mA
+     - 1.14 mA in the pad's 18 um TopMetal1 pin
+     - 0.42%
+   * - VSS
+     - 62 (``u_pad_vss_3``)
+     - 3.69 mA
+     - 2.88 mA in a 22.77 um TopMetal2 strap
+     - 0.79%
+
+Each net takes 12.32 mA at 1.25 times, and the west pair delivers the largest share of it, 27% of VDD and 30% of VSS.
+The largest current in one segment of the chip is 2.88 mA, in a landing strap of pad 62.
+
+The check's test (``make supply-current-test``) runs it on the run as it is and then on a copy with one Metal1 segment
+at 1 mA, on one with a line cut off, on one without the VSS file, and on a layout whose most loaded TopMetal2 stripe is
+narrowed to 0.02 um. It must fail on each. The stripe is narrowed that far because even at 0.2 um its 1.46 mA would be
+within the 3.2 mA that TopMetal2 allows.
+
+Clock nets
+~~~~~~~~~~
+
+The check also estimates the current of every net of the ``pclk`` and ``pci_clk`` trees, which it traces from the clock
+sources of the functional constraints through buffers, inverters, clock gates and the root multiplexer. A net of
+capacitance C, switched at the clock frequency f, draws the charge C·V from its driver's supply once per period, an
+average supply current of C·V·f. Its wire carries the same charge in on the rising edge and out on the falling one. The
+average of the wire current's magnitude is therefore 2·C·V·f, while its net DC current is zero. For the RMS and peak
+figures each edge is taken as a triangle of current that lasts the full swing of the driver's output transition, the
+Liberty's 20% to 80% transition divided by 0.6. C is the slow extraction's wire capacitance plus the pin capacitance of
+the loads in the fast Liberty, V is 1.32 V, the supply of the fast corner, and the transition comes from the fast
+Liberty at the net's load and the smallest input transition of the table. All three choices raise the current, so the
+figures are upper bounds. The frequencies are those of the constraints, 125 MHz and 33.33 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - C
+     - Supply
+     - Wire average
+     - RMS
+     - Peak (edge)
+     - Limit of its narrowest wire
+     - Average, RMS against the limit
+   * - ``clknet_leaf_1__00813_``, ``pclk`` (``sg13g2_buf_16``, non-default rule)
+     - 0.439 pF
+     - 0.072 mA
+     - 0.145 mA
+     - 1.00 mA
+     - 10.4 mA (111 ps)
+     - 0.40 mA (0.20 um Metal2)
+     - 36%, 251%
+   * - ``clknet_6_5__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.422 pF
+     - 0.070 mA
+     - 0.139 mA
+     - 0.98 mA
+     - 10.3 mA (108 ps)
+     - 0.40 mA (0.20 um Metal2)
+     - 35%, 245%
+   * - ``clknet_6_3__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.412 pF
+     - 0.068 mA
+     - 0.136 mA
+     - 0.97 mA
+     - 10.3 mA (105 ps)
+     - 0.40 mA (0.20 um Metal3)
+     - 34%, 241%
+   * - ``clknet_0__00855_``, ``pci_clk`` (``sg13g2_buf_16``)
+     - 0.523 pF
+     - 0.023 mA
+     - 0.046 mA
+     - 0.57 mA
+     - 10.7 mA (129 ps)
+     - 0.40 mA (0.20 um Metal2)
+     - 11.5%, 143%
+   * - ``clknet_7_1__f__00844_``, ``pci_clk`` (``sg13g2_inv_16``)
+     - 0.402 pF
+     - 0.018 mA
+     - 0.035 mA
+     - 0.51 mA
+     - 11.2 mA (95 ps)
+     - 0.40 mA (0.20 um Metal2)
+     - 8.8%, 128%
+   * - ``clknet_3_0__f__00885_``, ``pci_clk`` (``sg13g2_buf_8``)
+     - 0.371 pF
+     - 0.016 mA
+     - 0.033 mA
+     - 0.35 mA
+     - 5.6 mA (176 ps)
+     - 0.40 mA (0.20 um Metal4)
+     - 8.2%, 87%
+
+The clock trees are routed at the kit's minimum widths, 0.20 um from Metal2 to Metal5, and the non-default rule of
+the roots (``CTS_NDR_0``) widens only their spacing. The whole charging current of a net passes its driver's output
+wire and a single Via1 cut, whose limit of 0.4 mA equals that of the 0.20 um wire. Over all 1,705 ``pclk`` nets and
+568 ``pci_clk`` nets, the worst average wire current is 36% and 11.5% of the limit.
+
+The kit gives DC limits only. For a clock net the limit that stands is the DC average limit held against the average
+of the current's magnitude, 2·C·V·f. A DC limit bounds electromigration, which follows the charge carried in one
+direction. A clock wire carries no net charge, and counting both half-cycles as if they flowed one way gives no credit
+for the partial healing of the damage under reversed current, so the test is on the safe side. The RMS current sets
+the wire's self-heating instead, for which the kit gives no limit. Held against the DC limit, the RMS estimate is above
+it on 150 ``pclk`` nets (worst 251%) and 5 ``pci_clk`` nets (worst 143%), and with the specification's 0.6 mA for a
+0.20 um wire the worst is 167%. Self-heating of the clock wires therefore cannot be shown safe from the kit's data
+alone and stays open. The peak, about 10 mA for some 100 ps on the strongest buffers, has no limit in the kit. The
+figures come from final-8 and are made again by the same check.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -369,4 +636,5 @@ Estimates and what was not checked
 * The analysis is static, at the typical corner and the kit's nominal layer resistances. Dynamic drop, and a resonance
   of the package inductance with the on-die capacitance, which the report on power oscillation describes under V,
   Workload Profile Methodology for Resonance Exposure, were not analysed.
-* Current density is not judged. The largest current in one grid segment is 1.70 mA on VDD and 2.32 mA on VSS.
+* Current density is judged on final-8 only, as described under Current density. Self-heating of the clock wires is
+  not judged, since the kit gives no RMS limit.
