@@ -10,10 +10,14 @@ CLOCK_DATABASE ?= $(BUILD)/backend/4_cts.odb
 TOP_LAYER_DATABASE ?= $(BUILD)/backend/final/$(DESIGN).def
 
 .PHONY: checks checks-test scan-check scan-check-test xprop-check xprop-check-test idle-power idle-power-test \
-  clock-report clock-report-test top-layer top-layer-placed top-layer-test tx-l0s-code tx-l0s-code-test
+  clock-report clock-report-test top-layer top-layer-placed top-layer-test tx-l0s-code tx-l0s-code-test \
+  supply-current supply-current-test
 
-checks: scan-check xprop-check idle-power clock-report top-layer tx-l0s-code
-checks-test: scan-check-test xprop-check-test idle-power-test clock-report-test top-layer-test tx-l0s-code-test
+# supply-current reads the currents of a finished sign-off run, so make signoff runs it after the others
+CHECKS_BESIDE_SIGNOFF := scan-check xprop-check idle-power clock-report top-layer tx-l0s-code
+checks: $(CHECKS_BESIDE_SIGNOFF) supply-current
+checks-test: scan-check-test xprop-check-test idle-power-test clock-report-test top-layer-test tx-l0s-code-test \
+  supply-current-test spare-inventory-test
 
 # scan shift through every chain of the netlist
 scan-check:
@@ -111,3 +115,23 @@ tx-l0s-code:
 	checks/tx_l0s_code.sh rtl/pipe_mac.sv $(CHECKS)/tx_l0s_code
 tx-l0s-code-test:
 	checks/tx_l0s_code_test.sh $(CHECKS)/tx_l0s_code_test
+
+# current density of the core supply grid at 1.25 times the power virus, from the ir folder of a sign-off run and
+# the routed layout that it analysed, with an estimate of the most loaded clock nets
+IR_RUN ?= $(BUILD)/backend/signoff
+SUPPLY_TECH := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SUPPLY_LEFS := $(addprefix --lef ,$(filter-out $(SUPPLY_TECH),$(GDS_LEFS)))
+SUPPLY_CLOCKS := --spef $(FINAL)/$(DESIGN)_slow.spef --sdc constraints/func.sdc \
+  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  --liberty $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  --liberty $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  --liberty $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  --liberty views/phy/pcie_phy_fast_1p32V_m40C.lib
+
+supply-current:
+	python3 checks/supply_current.py $(IR_RUN)/ir $(CHECK_DEF) $(SUPPLY_TECH) $(CHECKS)/supply_current 1.25 \
+	  $(SUPPLY_LEFS) $(SUPPLY_CLOCKS)
+
+# the same on a raised current, a cut-off line, a missing file and a narrowed stripe, which must each fail
+supply-current-test:
+	checks/supply_current_test.sh $(IR_RUN)/ir $(CHECK_DEF) $(SUPPLY_TECH) $(CHECKS)/supply_current_test $(SUPPLY_LEFS)
