@@ -79,9 +79,22 @@ set gate_cells [lmap {match name} [regexp -all -inline \
   {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*clock_gating_integrated_cell} [read $library]] {set name}]
 close $library
 set gates 0
+set spare_gates 0
 set power(clock_gate) 0.0
 foreach instance [get_cells -hierarchical *] {
   if {[lsearch -exact $gate_cells [get_property $instance ref_name]] < 0} {
+    continue
+  }
+
+  # a spare gate has its clock input on a tie cell and its output open, so it is no part of the clock network
+  set clock_in {}
+  foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+    if {[get_property $pin name] eq "CLK"} {
+      lappend clock_in $pin
+    }
+  }
+  if {[llength $clock_in] == 1 && ![sta::is_clock [lindex $clock_in 0]]} {
+    incr spare_gates
     continue
   }
   foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
@@ -96,7 +109,7 @@ if {$gates == 0} {
   error "idle power: no clock gate among the cells ([join $gate_cells {, }])"
 }
 set power(clock_tree) [expr {$power(clock) - $power(clock_gate)}]
-puts "clock gates: $gates"
+puts "clock gates: $gates, spare clock gates held off: $spare_gates"
 
 # standard-cell power by unit of the core, the rest being the clock roots and the buffers at the top
 # the kit's standard cells are named in lower case, its pads and I/O fillers not
