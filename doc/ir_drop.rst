@@ -636,5 +636,7 @@ Estimates and what was not checked
 * The analysis is static, at the typical corner and the kit's nominal layer resistances. Dynamic drop, and a resonance
   of the package inductance with the on-die capacitance, which the report on power oscillation describes under V,
   Workload Profile Methodology for Resonance Exposure, were not analysed.
-* Current density is judged on final-8 only, as described under Current density. Self-heating of the clock wires is
+* Current density is judged on final-8, as described under Current density, and again on final-9, where the check
+  judged 963,336 resistors and passed with the worst segment, a 0.26 um Metal1 supply finger, at 19.1% on VSS and
+  10.8% on VDD, and 119 ``pclk`` and 9 ``pci_clk`` nets with an RMS estimate above the DC limit. Self-heating of the clock wires is
   not judged, since the kit gives no RMS limit.

@@ -4,6 +4,18 @@ Releases
 Each release is the routed chip of one closing run, a ``make signoff`` from a clean checkout with an empty build
 folder, and is rebuilt from the commit named here. The chip is not signed off in any release.
 
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 is a base-layer revision of release 1.2 with no change of function. It adds 36 groups of spare cells (1,008
+cells) placed before the clock tree, a Revision ID driven from eight pairs of tie cells so that a metal revision can
+change it, the DEF and the spare inventory in the hand-off folder (20 files), and a check of the supply grid's current
+density. Its first closing run, final-9 (commit 4a9d8aa), gave ``SIGNOFF FAIL siracusa_ppb (not signed off): 27 passed;
+failed: parasitics; open: mutants, routing``. The parasitics rows fail on one net whose pins the router's wiring check
+and LVS find connected, and stand open as a fault of the command. The idle-power check failed on the spare clock gates
+and was corrected after the run. No release run has been made, and release 1.2 below stays the last release. The run
+record final-9 gives the figures.
+
 Release 1.2
 -----------
 
