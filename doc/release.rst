@@ -4,17 +4,167 @@ Releases
 Each release is the routed chip of one closing run, a ``make signoff`` from a clean checkout with an empty build
 folder, and is rebuilt from the commit named here. The chip is not signed off in any release.
 
-Release 1.3 (not released)
---------------------------
+Release 1.3
+-----------
 
-Release 1.3 is a base-layer revision of release 1.2 with no change of function. It adds 36 groups of spare cells (1,008
-cells) placed before the clock tree, a Revision ID driven from eight pairs of tie cells so that a metal revision can
-change it, the DEF and the spare inventory in the hand-off folder (20 files), and a check of the supply grid's current
-density. Its first closing run, final-9 (commit 4a9d8aa), gave ``SIGNOFF FAIL siracusa_ppb (not signed off): 27 passed;
-failed: parasitics; open: mutants, routing``. The parasitics rows fail on one net whose pins the router's wiring check
-and LVS find connected, and stand open as a fault of the command. The idle-power check failed on the spare clock gates
-and was corrected after the run. No release run has been made, and release 1.2 below stays the last release. The run
-record final-9 gives the figures.
+Release 1.3 is a base-layer revision of release 1.2 with no change of function, which makes the chip ready for a fix
+in the metal layers alone. It adds 36 groups of spare cells (1,008 cells, 28 in each group) placed before the clock
+tree and kept to the end, and drives the Revision ID (01h, as before) from eight pairs of tie cells, so that a metal
+revision can change it. The hand-off folder gains the DEF and the spare inventory, and ``make checks`` gains a check of
+the supply grid's current density against the kit's DC limits. The outline, the pad ring, the macro floorplan, every
+register, port and timing target, and the bench are those of release 1.2. The specification (section on spare cells
+and metal fixes), the design review, the Revision ID's wrapper in the RTL, the layout flow, the idle-power check and the
+integration notes changed.
+
+Its closing run is final-10, ``make signoff`` from a clean checkout of commit aebbcd3. The commits after aebbcd3
+change documents, run records and the reasons in the open-item list only, so final-10 stands for the release commit.
+Release 1.2 stays buildable from commit 686dd15.
+
+Verdict
+~~~~~~~
+
+final-10 gave ``SIGNOFF OPEN siracusa_ppb (not signed off): 27 passed; open: mutants, routing, parasitics``, and the
+project's checks passed, idle power (12.4% of full load) and supply current (worst segment 19.1% of its limit)
+included. The run took 66 minutes. The first closing run of this layout, final-9 (commit 4a9d8aa), gave SIGNOFF FAIL on
+the parasitics rows, which then went into the open-item list as a fault of the command, and its idle-power check failed
+on the spare clock gates. final-10 repeated final-9's layout, with every figure and both layout pictures the same. The
+run records final-9 and final-10 give the details, with the comparison against release 1.2.
+
+The items that stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on final-10
+     - Cause
+   * - ``routing``, top layer (sign-off command)
+     - 67 nets above Metal5, all of them signal ports on their bond pads
+     - The check counts the bond pads, which are TopMetal2, as signal routing. The project's top-layer check stands in
+       and passes: no signal wire or via above Metal5.
+   * - ``parasitics``, three corners (sign-off command)
+     - 1 of 44,301 nets (``net9190``) with partial parasitics
+     - The extraction leaves pin B of ``remap12033`` apart from the other four pins of the net, which the routed layout
+       joins at a Metal2 junction. The router's wiring check finds no open, and the command's LVS connects the net.
+   * - ``mutants``, all modules (sign-off command)
+     - 24 of 30 caught, bar 26
+     - Every survivor changes no value at any pin, and the specification gives the reason for each. ``make
+       tx-l0s-code`` proves survivor 6 unreachable. The command proved none of them equivalent in its time.
+   * - self-heating of the clock wires (document on IR drop)
+     - RMS estimate above the DC limit on 119 ``pclk`` nets (worst 224%) and 9 ``pci_clk`` nets (worst 131%)
+     - The kit gives DC limits only, and no RMS limit against which self-heating could be judged.
+
+What changed for a user
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Revision ID (class code and revision dword 06040001h)
+     - 01h, a constant folded by synthesis
+     - 01h, from eight tie pairs that a metal revision can change
+   * - spare cells
+     - none
+     - 1,008 in 36 groups, listed by group and cell in ``siracusa_ppb_spares.csv``
+   * - hand-off files
+     - 18
+     - 20, with the DEF and the spare inventory
+   * - standard-cell area, utilization
+     - 816,527 um2, 44.1%
+     - 829,043 um2, 44.8%
+   * - full load, standard cells
+     - 6.52 mW
+     - 6.62 mW
+   * - idle over full load
+     - 12.5%
+     - 12.4%
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+The hand-off folder of final-10, made by ``make handoff`` in the closing run, has this manifest (run aebbcd3, commit
+aebbcd3 on a clean tree). Compared with release 1.2, the chip's LEF, pad list and shift SDC and the PHY's LEF and
+Liberty views did not change. The PHY's stand-in GDS was written anew from its unchanged LEF and generator, and its
+header carries the date of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``siracusa_ppb.gds``
+     - 128,078,832
+     - ``55a68290e48138c7ebd00d83a8bbf433be6aff19cb79cdc0efa7345e471006c5``
+   * - ``siracusa_ppb.def``
+     - 64,567,720
+     - ``c576ca89e118e76ba77c9df79d835f66c5c9d8b78edffded5bed62c8369f0b76``
+   * - ``siracusa_ppb.v``
+     - 6,156,789
+     - ``c47ffe502ed4625600f3a0a263d3f1314ec699c8b30380cf4365ae90b2cbbd1c``
+   * - ``siracusa_ppb_power.v``
+     - 7,500,236
+     - ``8621492456e9d9d191c6559753236a5e3fda3838e24d72b8e2e46c58bda05518``
+   * - ``siracusa_ppb.lef``
+     - 20,322
+     - ``e3df5795da749c8496263dde91312bc4caf532ac3600a0aca8f6409ec4ba9f20``
+   * - ``siracusa_ppb_pads.csv``
+     - 6,869
+     - ``caeda495ac6d128c3a6a1f248f1106315fe4d9c50d92a75c6db9335dd9e49bf6``
+   * - ``siracusa_ppb_spares.csv``
+     - 73,395
+     - ``90e739415b30226b32ae7090c5cfd63b42246c9e2689c40db2789986a50e006d``
+   * - ``siracusa_ppb_func.sdc``
+     - 90,471
+     - ``51935d03fb6f46ce4fb4f682b02a89496d6a87b804234cc43ceaedeedd0bd57b``
+   * - ``siracusa_ppb_shift.sdc``
+     - 29,841
+     - ``d11b9214de9db9c70e7b12fa12bd9d1b011a87214fa872904d6075d829dcb99c``
+   * - ``siracusa_ppb_slow.lib``
+     - 250,159
+     - ``18abae400d025544516caddb3cf8f664f90ab5d9f90f22dcf643172cd0a7677d``
+   * - ``siracusa_ppb_slow.spef``
+     - 88,606,368
+     - ``dc48a2fd9caa2bda432f583c838afce13e1446fdb8bb85223c5b0ce54494b658``
+   * - ``siracusa_ppb_typ.lib``
+     - 249,651
+     - ``adc522099bde85cba631f6cfdbfafe46166471ef456cd779158213d8f704a413``
+   * - ``siracusa_ppb_typ.spef``
+     - 85,206,341
+     - ``352aad269344eec8a915874d90092af2564fafda46b80116ba2e333bb6a643ea``
+   * - ``siracusa_ppb_fast.lib``
+     - 251,807
+     - ``2d9a56d66df60cefb9a14dc5f8abeb56761da6536f3389868edec7e8ae4e0303``
+   * - ``siracusa_ppb_fast.spef``
+     - 83,425,722
+     - ``22ed8ec91e10723a35469646fc00b482c87208cfe99eefc0f4bcbb72a8b89b52``
+   * - ``phy/pcie_phy.lef``
+     - 10,388
+     - ``beca5ef2e02d7977f0d6884979a82cdef71cdffd09e2b1ca4d0dfc34e7c051ac``
+   * - ``phy/pcie_phy_fast_1p32V_m40C.lib``
+     - 18,875
+     - ``7a887fc19328b50958cb8e132a3b6df9ad8e20c0978d446fb68eaf67c114ee58``
+   * - ``phy/pcie_phy_slow_1p08V_125C.lib``
+     - 18,875
+     - ``61beb0b2bf7c6fb25e1d65c13ff4a2f464345f9352bd991eb09ecc8140e390b2``
+   * - ``phy/pcie_phy_typ_1p20V_25C.lib``
+     - 18,864
+     - ``9029e9afa324aea446e4a118a7462625eb804836c09b673da78381d21fc327db``
+   * - ``phy/pcie_phy_stand_in.gds``
+     - 3,999,662
+     - ``4b6d5ede765166a1227b7ba8191977aefc825c6e76b0a3443314264dd060f802``
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* No metal-only fix has been made on this layout, so the procedure of the integration notes is written but not
+  exercised.
+* A Revision ID change touches Metal2 as well as Metal1 and Via1, since the router reaches each tie pin with a Via1 and
+  a short Metal2 stub.
+* Release 1.2's weaknesses stand where this list does not replace them.
 
 Release 1.2
 -----------
