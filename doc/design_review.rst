@@ -436,7 +436,7 @@ made.
      - serious
      - The hand-off folder holds the final DEF beside the GDS with both checksums in its manifest, a fix starts only
        once ``make handoff`` at the release commit reproduces them, and the frozen check starts from that DEF.
-     - ``make handoff`` of the closing run, which writes the DEF and its checksum
+     - ``make handoff`` of the closing run final-10, which writes the DEF and its checksum
    * - N2
      - A spare plain flip-flop taken into use could join no scan chain, so the chip would no longer be full scan, and
        the scan check would either miss it or fail on every such fix.
@@ -444,7 +444,7 @@ made.
      - The spare flip-flops are the chains' own scan flip-flop with ``SCD`` and ``SCE`` tied low. A fix links a used
        one into a chain of its tree that is one flop short. The scan shift check lists the held spares and counts a
        used one as a chain flop.
-     - scan shift check of the closing run (72 spare flip-flops listed, every chain flop shifted)
+     - scan shift check of the closing run final-10 (72 spare flip-flops listed, every chain flop shifted)
    * - N3
      - A new register on the nearest clock leaf loads only when that leaf's group gate is open, so a delayed PhyStatus
        behind the wrong group was never loaded, and the group beside the PHY's ``pclk`` pin runs in L1.
@@ -471,14 +471,14 @@ made.
      - minor
      - The interface names ``ppb_pkg::REVISION_ID``, the fix's patch changes it and the bench's expected value
        together, and the inventory checks each pair's place, orientation and driving cell against the package.
-     - spare inventory of the closing run (01h from 8 pairs), ``+test=config``
+     - spare inventory of the closing run final-10 (01h from 8 pairs), ``+test=config``
    * - N7
      - The group count's share of the design had no stated base, and the largest distance from a cell to a group was
        printed but bound by nothing.
      - minor
      - The inventory states the share of the final layout's standard cells and area, and the spare stage adds groups
        at the farthest cell until every logic cell has a group within 450 um.
-     - spare stage and inventory of the closing run
+     - spare stage and inventory of the closing run final-10
    * - N8
      - Edge groups at the middle of an edge's pad registers landed south of the north SRAMs, and the claim that a fix
        there keeps the pad budgets' margins was false.
@@ -486,4 +486,4 @@ made.
      - The registers that drive and sample the PCI pads stand together near the PCI I/O logic in the north-east of the
        core, not beside the pads, so each edge has one group at the middle of its own registers, and the
        specification states that a fix's added path is the group's distance from those registers.
-     - spare stage of the closing run (groups ``pads_north``, ``pads_east``, ``pads_west``)
+     - spare stage of the closing run final-10 (groups ``pads_north``, ``pads_east``, ``pads_west``)

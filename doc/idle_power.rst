@@ -218,6 +218,38 @@ among them, and the wake branch beside it. The trial layout l1-trial-5, of the s
 flops left where the placer put them, in the middle of the core, gave 6.627 mW, so the tree's size and not the placement
 accounts for the change. Idle in L0 rose from 2.680 to 2.801 mW (4.5%) for the same tree.
 
+The spare cells of release 1.3 hold every input on a tie cell and draw leakage only. Their 36 clock gates have a tied
+clock input and an open output, so the check counts them apart from the clock network and leaves them in the cell
+groups. On the closing run final-10 (commit aebbcd3), with the same windows, the check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - Idle, L0s and L1
+     - Resting in L1
+     - Idle, L0s alone
+     - Idle in L0
+     - Full load
+     - Power virus
+   * - total
+     - 0.822
+     - 0.337
+     - 1.875
+     - 2.869
+     - 6.624
+     - 7.182
+   * - over full load
+     - 12.4%
+     - 5.1%
+     - 28.3%
+     - 43.3%
+     -
+     -
+
+Full load rose by 0.104 mW (1.6%) against final-8, 0.089 mW of it in the clock tree and 0.019 mW in the combinational
+cells. The clock tree was built anew on the placement with the spare groups, and its change was not traced further.
+
 Registers clocked in L1
 -----------------------
 

@@ -350,6 +350,35 @@ crossings: the wake request from ``pci_clk`` reaches its synchronizer with +4.48
 RxElecIdle from the PHY reaches its own with +3.984 ns of setup and +3.252 ns of hold. The drop maps in this description
 stay those of final-4.
 
+Release 1.3
+-----------
+
+Release 1.3 adds 36 spare groups and the Revision ID's tie pairs. Their inputs are tied and their outputs open, so they
+draw leakage only, and the power virus's whole-chip power rose from 59.197 to 59.215 mW, with the placement of the rest
+of the logic changed around them. The closing run final-10 (commit aebbcd3) gave this drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop at the virus's power
+     - At 1.25 times
+     - Limit at 1.25 times
+     - Worst pin
+   * - VDD
+     - 0.75 mV (0.063%)
+     - 0.078%
+     - 2%
+     - ``clkbuf_4_4__f__00813_`` (1,293 um, 1,074 um), a ``pclk`` tree buffer
+   * - VSS
+     - 0.99 mV (0.082%)
+     - 0.103%
+     - 2%
+     - ``u_pipe_mac.rx_data_q[11]`` (1,041 um, 646 um), beside the PHY
+
+The worst VSS pin lies among the PIPE registers beside the PHY, as in earlier releases. The ``pclk`` root gate's enable
+has +2.62 ns of setup slack on final-10, timed on sign-off's slow-corner database and parasitics with 5% OCV.
+
 Current density
 ---------------
 
@@ -364,11 +393,11 @@ segment counts. Pin pieces that abut along one line, such as the pad ring across
 The analysis splits a via array wider than its node pitch into groups of cuts. The groups that fall on one via are
 added up, and the via is judged per cut, with its cuts shared evenly among its groups and the largest group applied.
 
-The analysis runs at the power virus's power. On final-8 the current into the grid at the ten feed points adds
-up to 9.856 mA on each net, which is the 11.827 mW of the 43,828 instances of the analysis at 1.2 V (sign-off gives
-59.197 mW for the chip, of which 47.362 mW is in the pads, which leaves 11.835 mW for the core). The check fails
-unless the two agree within 1%, and then multiplies every current by 1.25. It also fails on a missing file, a line
-that does not parse, a layer without a limit and a resistor that lies on no shape of the layout.
+The analysis runs at the power virus's power. On final-10 (release 1.3) the current into the grid at the ten feed
+points adds up to 9.872 mA on each net, which is the 11.846 mW of the 44,579 instances of the analysis at 1.2 V
+(sign-off gives 59.215 mW for the chip, of which 47.362 mW is in the pads, which leaves 11.854 mW for the core). The
+check fails unless the two agree within 1%, and then multiplies every current by 1.25. It also fails on a missing file,
+a line that does not parse, a layer without a limit and a resistor that lies on no shape of the layout.
 
 The limits are read at run time from ``DCCURRENTDENSITY AVERAGE`` in the kit's technology LEF. The kit's process
 specification (SG13G2 Process Specification, 2.15 Maximum Current Densities) gives the same figures as maximum DC
@@ -398,7 +427,7 @@ LEF's figure per width, and the check keeps the LEF's figure.
    * - TopVia2
      - 10 mA per cut
 
-The check judged 481,142 resistors of VDD and 476,436 of VSS on final-8, and every one is within its limit at 1.25
+The check judged 484,604 resistors of VDD and 478,732 of VSS on final-10, and every one is within its limit at 1.25
 times the power virus. The table gives the worst segment or via of each layer, its share of the limit, and the first
 node of the segment or the centre of the via (x, y in um).
 
@@ -409,54 +438,55 @@ node of the segment or the centre of the via (x, y in um).
      - VDD
      - VSS
    * - Metal1, rails
-     - 0.048 mA in 0.44 um, 10.9% (1047.6, 756.0)
-     - 0.064 mA in 0.44 um, 14.6% (1091.0, 706.9)
+     - 0.038 mA in 0.44 um, 8.7% (1630.5, 1360.8)
+     - 0.056 mA in 0.44 um, 12.7% (1088.5, 759.8)
    * - Metal1, cell supply fingers
-     - 0.036 mA in 0.26 um, 13.7% (1029.3, 1399.3)
-     - 0.041 mA in 0.26 um, 15.9% (1074.2, 714.1)
+     - 0.028 mA in 0.26 um, 10.8% (1346.5, 854.9)
+     - 0.050 mA in 0.26 um, 19.1% (1087.1, 661.5)
    * - Via1
-     - 0.0051 mA per cut, 1.3% (1152.8, 695.5)
-     - 0.0065 mA per cut, 1.6% (1102.8, 706.9)
+     - 0.0060 mA per cut, 1.5% (1052.8, 756.0)
+     - 0.0099 mA per cut, 2.5% (1102.8, 646.4)
    * - Metal2
-     - 0.0047 mA in 0.29 um, 0.8% (1050.5, 756.0)
-     - 0.0050 mA in 0.29 um, 0.9% (1098.1, 714.4)
+     - 0.0045 mA in 0.29 um, 0.8% (1550.5, 1572.5)
+     - 0.0076 mA in 0.29 um, 1.3% (1098.1, 646.4)
    * - Via2
-     - 0.0036 mA per cut, 0.9% (1052.8, 710.6)
-     - 0.0046 mA per cut, 1.2% (1102.8, 706.9)
+     - 0.0039 mA per cut, 1.0% (1052.8, 756.0)
+     - 0.0039 mA per cut, 1.0% (1102.8, 661.5)
    * - Metal3
-     - 0.0010 mA in 0.20 um, 0.3% (1050.5, 756.0)
-     - 0.091 mA in 18 um, 0.3% (2461.0, 1465.0)
+     - 0.0010 mA in 0.20 um, 0.2% (1550.5, 1572.5)
+     - 0.0012 mA in 0.20 um, 0.3% (1100.5, 646.4)
    * - Via3
-     - 0.0036 mA per cut, 0.9% (1052.8, 710.6)
-     - 0.0046 mA per cut, 1.1% (1102.8, 706.9)
+     - 0.0039 mA per cut, 1.0% (1052.8, 756.0)
+     - 0.0039 mA per cut, 1.0% (1102.8, 661.5)
    * - Metal4
-     - 0.063 mA in 4.42 um, 0.7% (1047.5, 2354.7)
-     - 0.056 mA in 2.81 um, 1.0% (410.8, 1299.4)
+     - 0.062 mA in 4.42 um, 0.7% (1047.5, 2354.7)
+     - 0.055 mA in 2.81 um, 1.0% (410.8, 1299.4)
    * - Via4
-     - 0.0042 mA per cut, 1.0% (1052.8, 710.6)
-     - 0.0053 mA per cut, 1.3% (1102.8, 706.9)
+     - 0.0045 mA per cut, 1.1% (1052.8, 756.0)
+     - 0.0044 mA per cut, 1.1% (1102.8, 661.5)
    * - Metal5
-     - 0.047 mA in 3 um, 0.8% (1056.2, 2385.1)
-     - 0.083 mA in 3 um, 1.4% (1092.2, 2372.8)
+     - 0.046 mA in 3 um, 0.8% (1056.2, 2385.1)
+     - 0.082 mA in 3 um, 1.4% (1092.2, 2372.8)
    * - TopVia1
-     - 0.0058 mA per cut, 0.4% (1052.8, 710.6)
-     - 0.0073 mA per cut, 0.5% (1102.8, 706.9)
+     - 0.0062 mA per cut, 0.4% (1052.8, 756.0)
+     - 0.0061 mA per cut, 0.4% (1102.8, 661.5)
    * - TopMetal1
-     - 1.10 mA in 11 um, 0.7% (328.3, 1153.5)
-     - 0.84 mA in 10 um, 0.6% (1102.8, 2370.7)
+     - 1.08 mA in 11 um, 0.7% (328.3, 1153.5)
+     - 0.82 mA in 10 um, 0.5% (1102.8, 2370.7)
    * - TopVia2
-     - 0.059 mA per cut, 0.6% (370.3, 1251.5)
-     - 0.079 mA per cut, 0.8% (356.8, 1301.5)
+     - 0.058 mA per cut, 0.6% (370.3, 1251.5)
+     - 0.077 mA per cut, 0.8% (356.8, 1301.5)
    * - TopMetal2
-     - 1.46 mA in 10 um, 0.9% (333.8, 1251.5)
-     - 1.93 mA in 10 um, 1.2% (349.8, 1301.5)
+     - 1.40 mA in 10 um, 0.9% (333.8, 1251.5)
+     - 1.87 mA in 10 um, 1.2% (349.8, 1301.5)
 
-Metal1 is the only layer above a few percent. Its worst rails lie in the link-layer spot beside the PHY that the drop
-maps show, and the 0.26 um fingers are the supply pins of two clock buffers, inside the cells. In the core, Metal2 and
-Metal3 carry current only in the via stacks from the rails to Metal5, whose enclosures set the 0.29 um and 0.20 um
-widths. The Metal4 figures are on the SRAMs' supply strips, and the worst VSS Metal3 figure is on the pad ring. The
-largest ratio of the chip is 15.9%, so a derating of the limits for 125 °C by less than a factor of 6.3 would still
-leave every segment within its limit. The kit gives no such derating.
+Metal1 is the only layer above a few percent. Its worst VSS rail and finger lie in the link-layer spot beside the PHY
+that the drop maps show, and the worst 0.26 um fingers are the supply pins of an ``inv_1`` (VSS) and an ``o21ai_1``
+(VDD), inside the cells. In the core, Metal2 and Metal3 carry current only in the via stacks from the rails to Metal5,
+whose enclosures set the 0.29 um and 0.20 um widths. The Metal4 figures are on the SRAMs' supply strips. The largest
+ratio of the chip is 19.1%, so a derating of the limits for 125 °C by less than a factor of 5.2 would still leave every
+segment within its limit. The kit gives no such derating. On final-8 (release 1.2) the worst ratio was 15.9%, also on
+a VSS cell finger in the same spot.
 
 The next table gives the current into the grid at each feed point at 1.25 times, and the worst segment or via of the
 pad's pin and its landing straps.
@@ -471,57 +501,57 @@ pad's pin and its landing straps.
      - Share of its limit
    * - VDD
      - 9 (``u_pad_vdd_0``)
-     - 2.01 mA
-     - 1.10 mA in the pad's 15 um TopMetal2 pin
-     - 0.46%
+     - 1.97 mA
+     - 1.07 mA in the pad's 15 um TopMetal2 pin
+     - 0.45%
    * - VDD
      - 14 (``u_pad_vdd_4``)
-     - 1.99 mA
-     - 1.13 mA in the pad's 15 um TopMetal2 pin
-     - 0.47%
+     - 1.94 mA
+     - 1.11 mA in the pad's 15 um TopMetal2 pin
+     - 0.46%
    * - VDD
      - 39 (``u_pad_vdd_1``)
-     - 2.46 mA
-     - 1.52 mA in the pad's 15 um TopMetal2 pin
-     - 0.63%
+     - 2.49 mA
+     - 1.53 mA in the pad's 15 um TopMetal2 pin
+     - 0.64%
    * - VDD
      - 86 (``u_pad_vdd_2``)
-     - 2.51 mA
-     - 1.38 mA in an 18.33 um TopMetal2 strap
-     - 0.47%
+     - 2.70 mA
+     - 1.51 mA in an 18.33 um TopMetal2 strap
+     - 0.51%
    * - VDD
      - 61 (``u_pad_vdd_3``)
-     - 3.35 mA
-     - 2.11 mA in the pad's 15 um TopMetal2 pin
-     - 0.88%
+     - 3.25 mA
+     - 2.04 mA in the pad's 15 um TopMetal2 pin
+     - 0.85%
    * - VSS
      - 10 (``u_pad_vss_0``)
-     - 1.99 mA
-     - 1.18 mA in a 19.4 um TopMetal1 strap
-     - 0.41%
+     - 1.95 mA
+     - 1.16 mA in a 19.4 um TopMetal1 strap
+     - 0.40%
    * - VSS
      - 15 (``u_pad_vss_4``)
-     - 2.01 mA
-     - 0.97 mA in the pad's 18 um TopMetal1 pin
-     - 0.36%
+     - 1.97 mA
+     - 0.96 mA in the pad's 18 um TopMetal1 pin
+     - 0.35%
    * - VSS
      - 40 (``u_pad_vss_1``)
-     - 2.42 mA
-     - 0.039 mA per cut in the 55-cut TopVia2 landing array (1.22 mA in all)
-     - 0.39%
+     - 2.45 mA
+     - 0.040 mA per cut in the 55-cut TopVia2 landing array (1.24 mA in all)
+     - 0.40%
    * - VSS
      - 87 (``u_pad_vss_2``)
-     - 2.22 mA
-     - 1.14 mA in the pad's 18 um TopMetal1 pin
-     - 0.42%
+     - 2.38 mA
+     - 1.23 mA in the pad's 18 um TopMetal1 pin
+     - 0.45%
    * - VSS
      - 62 (``u_pad_vss_3``)
-     - 3.69 mA
-     - 2.88 mA in a 22.77 um TopMetal2 strap
-     - 0.79%
+     - 3.59 mA
+     - 2.80 mA in a 22.77 um TopMetal2 strap
+     - 0.77%
 
-Each net takes 12.32 mA at 1.25 times, and the west pair delivers the largest share of it, 27% of VDD and 30% of VSS.
-The largest current in one segment of the chip is 2.88 mA, in a landing strap of pad 62.
+Each net takes 12.34 mA at 1.25 times, and the west pair delivers the largest share of it, 26% of VDD and 29% of VSS.
+The largest current in one segment of the chip is 2.80 mA, in a landing strap of pad 62.
 
 The check's test (``make supply-current-test``) runs it on the run as it is and then on a copy with one Metal1 segment
 at 1 mA, on one with a line cut off, on one without the VSS file, and on a layout whose most loaded TopMetal2 stripe is
@@ -553,69 +583,70 @@ figures are upper bounds. The frequencies are those of the constraints, 125 MHz 
      - Peak (edge)
      - Limit of its narrowest wire
      - Average, RMS against the limit
-   * - ``clknet_leaf_1__00813_``, ``pclk`` (``sg13g2_buf_16``, non-default rule)
-     - 0.439 pF
-     - 0.072 mA
-     - 0.145 mA
-     - 1.00 mA
-     - 10.4 mA (111 ps)
+   * - ``clknet_2_0__f__00822_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.362 pF
+     - 0.060 mA
+     - 0.120 mA
+     - 0.90 mA
+     - 10.1 mA (95 ps)
      - 0.40 mA (0.20 um Metal2)
-     - 36%, 251%
-   * - ``clknet_6_5__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
-     - 0.422 pF
-     - 0.070 mA
-     - 0.139 mA
-     - 0.98 mA
-     - 10.3 mA (108 ps)
-     - 0.40 mA (0.20 um Metal2)
-     - 35%, 245%
-   * - ``clknet_6_3__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
-     - 0.412 pF
-     - 0.068 mA
-     - 0.136 mA
-     - 0.97 mA
-     - 10.3 mA (105 ps)
+     - 29.9%, 224%
+   * - ``clknet_5_6__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.360 pF
+     - 0.059 mA
+     - 0.119 mA
+     - 0.89 mA
+     - 10.1 mA (94 ps)
      - 0.40 mA (0.20 um Metal3)
-     - 34%, 241%
-   * - ``clknet_0__00855_``, ``pci_clk`` (``sg13g2_buf_16``)
-     - 0.523 pF
-     - 0.023 mA
-     - 0.046 mA
-     - 0.57 mA
-     - 10.7 mA (129 ps)
+     - 29.7%, 223%
+   * - ``clknet_5_11__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.349 pF
+     - 0.058 mA
+     - 0.115 mA
+     - 0.88 mA
+     - 10.0 mA (92 ps)
      - 0.40 mA (0.20 um Metal2)
-     - 11.5%, 143%
-   * - ``clknet_7_1__f__00844_``, ``pci_clk`` (``sg13g2_inv_16``)
-     - 0.402 pF
-     - 0.018 mA
-     - 0.035 mA
+     - 28.8%, 219%
+   * - ``clknet_3_0_0__00887_``, ``pci_clk`` (``sg13g2_buf_16``)
+     - 0.424 pF
+     - 0.019 mA
+     - 0.037 mA
      - 0.51 mA
-     - 11.2 mA (95 ps)
-     - 0.40 mA (0.20 um Metal2)
-     - 8.8%, 128%
-   * - ``clknet_3_0__f__00885_``, ``pci_clk`` (``sg13g2_buf_8``)
-     - 0.371 pF
-     - 0.016 mA
-     - 0.033 mA
-     - 0.35 mA
-     - 5.6 mA (176 ps)
+     - 10.4 mA (108 ps)
+     - 0.40 mA (0.20 um Metal3)
+     - 9.3%, 127%
+   * - ``clknet_4_0_0__00855_``, ``pci_clk`` (``sg13g2_buf_16``)
+     - 0.423 pF
+     - 0.019 mA
+     - 0.037 mA
+     - 0.51 mA
+     - 10.4 mA (108 ps)
+     - 0.40 mA (0.20 um Metal3)
+     - 9.3%, 127%
+   * - ``clknet_5_0__f__00847_``, ``pci_clk`` (``sg13g2_inv_16``)
+     - 0.417 pF
+     - 0.018 mA
+     - 0.037 mA
+     - 0.52 mA
+     - 11.2 mA (98 ps)
      - 0.40 mA (0.20 um Metal4)
-     - 8.2%, 87%
+     - 9.2%, 131%
 
 The clock trees are routed at the kit's minimum widths, 0.20 um from Metal2 to Metal5, and the non-default rule of
 the roots (``CTS_NDR_0``) widens only their spacing. The whole charging current of a net passes its driver's output
-wire and a single Via1 cut, whose limit of 0.4 mA equals that of the 0.20 um wire. Over all 1,705 ``pclk`` nets and
-568 ``pci_clk`` nets, the worst average wire current is 36% and 11.5% of the limit.
+wire and a single Via1 cut, whose limit of 0.4 mA equals that of the 0.20 um wire. Over all 1,702 ``pclk`` nets and
+596 ``pci_clk`` nets, the worst average wire current is 29.9% and 9.3% of the limit.
 
 The kit gives DC limits only. For a clock net the limit that stands is the DC average limit held against the average
 of the current's magnitude, 2·C·V·f. A DC limit bounds electromigration, which follows the charge carried in one
 direction. A clock wire carries no net charge, and counting both half-cycles as if they flowed one way gives no credit
 for the partial healing of the damage under reversed current, so the test is on the safe side. The RMS current sets
 the wire's self-heating instead, for which the kit gives no limit. Held against the DC limit, the RMS estimate is above
-it on 150 ``pclk`` nets (worst 251%) and 5 ``pci_clk`` nets (worst 143%), and with the specification's 0.6 mA for a
-0.20 um wire the worst is 167%. Self-heating of the clock wires therefore cannot be shown safe from the kit's data
+it on 119 ``pclk`` nets (worst 224%) and 9 ``pci_clk`` nets (worst 131%), and with the specification's 0.6 mA for a
+0.20 um wire the worst is 149%. Self-heating of the clock wires therefore cannot be shown safe from the kit's data
 alone and stays open. The peak, about 10 mA for some 100 ps on the strongest buffers, has no limit in the kit. The
-figures come from final-8 and are made again by the same check.
+figures come from final-10 (release 1.3) and are made again by the same check. On final-8 (release 1.2) the RMS
+estimate was above the DC limit on 150 ``pclk`` nets (worst 251%) and 5 ``pci_clk`` nets (worst 143%).
 
 Estimates and what was not checked
 ----------------------------------
@@ -636,7 +667,6 @@ Estimates and what was not checked
 * The analysis is static, at the typical corner and the kit's nominal layer resistances. Dynamic drop, and a resonance
   of the package inductance with the on-die capacitance, which the report on power oscillation describes under V,
   Workload Profile Methodology for Resonance Exposure, were not analysed.
-* Current density is judged on final-8, as described under Current density, and again on final-9, where the check
-  judged 963,336 resistors and passed with the worst segment, a 0.26 um Metal1 supply finger, at 19.1% on VSS and
-  10.8% on VDD, and 119 ``pclk`` and 9 ``pci_clk`` nets with an RMS estimate above the DC limit. Self-heating of the clock wires is
-  not judged, since the kit gives no RMS limit.
+* Current density is judged on final-10 (release 1.3), as described under Current density, and was judged on final-8
+  and final-9 before. The DC limits are the kit's at 105 °C, below the slow corner's 125 °C. Self-heating of the clock
+  wires is not judged, since the kit gives no RMS limit.
