@@ -30,6 +30,32 @@ the parasitics rows, which then went into the open-item list as a fault of the c
 on the spare clock gates. final-10 repeated final-9's layout, with every figure and both layout pictures the same. The
 run records final-9 and final-10 give the details, with the comparison against release 1.2.
 
+The release run (release-4) is ``signoff run signoff/siracusa_ppb.toml --release`` on a clean checkout of the release
+commit 2fb60e5, with final-10's build folder, since only documents, run records and the open items' reasons changed
+after aebbcd3. It took 27 minutes. The release bars accept no open item, so the parasitics, routing and mutants rows
+fail there, and every other check passed. It printed:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 116 s
+           fail slow_1p08V_125C: 1 of 44301 loaded nets have no or partial parasitics (unrouted or open?): net9190
+           fail typ_1p20V_25C: 1 of 44301 loaded nets have no or partial parasitics (unrouted or open?): net9190
+           fail fast_1p32V_m40C: 1 of 44301 loaded nets have no or partial parasitics (unrouted or open?): net9190
+   FAIL  routing      5 of 6 items passed, 776 s
+           fail top_layer: 67 nets above Metal5: pci_ad[0] on TopMetal2 at 105.000 368.000 um, pci_ad[10] on
+             TopMetal2 at 2645.000 543.000 um, ... and 62 more
+   FAIL  mutants      1 of 2 items passed, 1155 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  lvs          27 of 27 items passed, 1600 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL siracusa_ppb (not signed off): 28 passed; failed: mutants, routing, parasitics; not applicable:
+   frozen, levels, faults
+
+The command's lines are in ``runs/release_4_signoff.txt``. Its DRC left out the kit's extra rules, as the command
+does for a release of this size, and final-10's DRC ran them with no marker. Its bench runs took 44 s, against 38 s in
+final-10. ``make handoff RUN=final-10`` from the release run's checkout gave the 20 files of the table below byte for
+byte, with a manifest that names run final-10 and commit 2fb60e5 on a clean tree.
+
 The items that stay open:
 
 .. list-table::
