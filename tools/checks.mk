@@ -11,13 +11,13 @@ TOP_LAYER_DATABASE ?= $(BUILD)/backend/final/$(DESIGN).def
 
 .PHONY: checks checks-test scan-check scan-check-test xprop-check xprop-check-test idle-power idle-power-test \
   clock-report clock-report-test top-layer top-layer-placed top-layer-test tx-l0s-code tx-l0s-code-test \
-  supply-current supply-current-test
+  supply-current supply-current-test spef-nets spef-nets-test
 
 # supply-current reads the currents of a finished sign-off run, so make signoff runs it after the others
-CHECKS_BESIDE_SIGNOFF := scan-check xprop-check idle-power clock-report top-layer tx-l0s-code
+CHECKS_BESIDE_SIGNOFF := scan-check xprop-check idle-power clock-report top-layer tx-l0s-code spef-nets
 checks: $(CHECKS_BESIDE_SIGNOFF) supply-current
 checks-test: scan-check-test xprop-check-test idle-power-test clock-report-test top-layer-test tx-l0s-code-test \
-  supply-current-test spare-inventory-test
+  supply-current-test spare-inventory-test spef-nets-test
 
 # scan shift through every chain of the netlist
 scan-check:
@@ -135,3 +135,12 @@ supply-current:
 # the same on a raised current, a cut-off line, a missing file and a narrowed stripe, which must each fail
 supply-current-test:
 	checks/supply_current_test.sh $(IR_RUN)/ir $(CHECK_DEF) $(SUPPLY_TECH) $(CHECKS)/supply_current_test $(SUPPLY_LEFS)
+
+# every pin of every net joined through its resistors in the hand-off SPEF of each corner
+SPEF_VIEWS := $(foreach corner,slow typ fast,$(FINAL)/$(DESIGN)_$(corner).spef)
+spef-nets:
+	python3 checks/spef_nets.py $(SPEF_VIEWS)
+
+# the same on a copy with one pin's resistor taken out, on a missing and on a truncated file, which must each fail
+spef-nets-test:
+	checks/spef_nets_test.sh $(FINAL)/$(DESIGN)_slow.spef $(CHECKS)/spef_nets_test
