@@ -72,6 +72,8 @@ The items that stay open:
      - 1 of 44,301 nets (``net9190``) with partial parasitics
      - The extraction leaves pin B of ``remap12033`` apart from the other four pins of the net, which the routed layout
        joins at a Metal2 junction. The router's wiring check finds no open, and the command's LVS connects the net.
+       The project's check ``make spef-nets``, added after the release commit, stands in: on final-10's hand-off
+       SPEFs it finds every pin of every net joined, ``net9190`` included.
    * - ``mutants``, all modules (sign-off command)
      - 24 of 30 caught, bar 26
      - Every survivor changes no value at any pin, and the specification gives the reason for each. ``make

@@ -118,6 +118,21 @@ the slow corner rises from 108 to 120 ps, within the command's clock check, and 
      - 0, clean
      - 0, clean
 
+Parasitics stand-in
+-------------------
+
+After the run, the project's check ``make spef-nets`` was added and run on final-10's build. It reads the hand-off SPEF
+of each corner, the flow's own extraction of the same routed layout, and joins every net's pins through its
+resistors. All 44,368 nets of two or more pins are whole at every corner, ``net9190`` among them, whose five pins meet
+at one node with 2.0 to 4.2 ohm to each. Its test fails it on a copy with one pin's resistor taken out.
+
+.. code-block:: text
+
+   build/backend/final/siracusa_ppb_slow.spef: 44368 nets of two or more pins, 0 with a pin apart from the rest
+   build/backend/final/siracusa_ppb_typ.spef: 44368 nets of two or more pins, 0 with a pin apart from the rest
+   build/backend/final/siracusa_ppb_fast.spef: 44368 nets of two or more pins, 0 with a pin apart from the rest
+   spef nets: passed
+
 What was not done
 -----------------
 
