@@ -41,8 +41,8 @@ Same layout as final-9
 
 Every figure of the sign-off command, the clock report, the idle-power check and the supply-current check equals
 final-9's, and ``make picture`` on final-10's layout gave ``doc/layout.png`` and ``doc/layout_spares.png`` byte for
-byte. The layout of final-9 is therefore the layout of release 1.3, and the DEF in the hand-off folder of final-10 has
-SHA-256 ``c576ca89...0b76``.
+byte. final-9's build folder was not kept, so its files were not compared byte for byte. The DEF in the hand-off folder
+of final-10, which release 1.3 hands off, has SHA-256 ``c576ca89...0b76``.
 
 The bench took 38.4 s of simulator time in this run, against 83 s in final-9 and 72 s in final-8, on the same bench and
 RTL. The figure is the simulator's own time while the other checks of the command share the machine, so it follows the
@@ -51,8 +51,8 @@ load of the machine more than the bench.
 Against release 1.2
 -------------------
 
-The comparison with final-8 (release 1.2) is that of final-9 (``runs/final_9.rst``), which this run repeats. Three
-changes there exceed a few percent and are traced here.
+The comparison with final-8 (release 1.2) is that of final-9 (``runs/final_9.rst``), which this run repeats. The
+growth in cells and area, and the changes in slack and skew that exceed a few percent, are traced here.
 
 The cell count after synthesis rises by 317 (1.0%). Synthesis of the release 1.2 commit (1fd79d2) and of aebbcd3 with
 the same script gives 31,187 and 31,504 cells in its own count and 7,482 registers in both. The difference by cell
