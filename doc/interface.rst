@@ -384,10 +384,15 @@ DWs with the first and last byte enables and 1111 between, and a retried request
 Secondary bus: arbitration, parking and parity
 ----------------------------------------------
 
-The arbiter serves the four external masters and the bridge with rotating priority, starting after the last owner. On a
-busy bus GNT# may move in one clock. On an idle bus one clock passes with no GNT# asserted. A master granted on an idle
-bus that does not start within 16 clocks is passed over. With no request the bus is parked on the bridge, which then
-drives AD to 0, C/BE# to 0000 and PAR one clock later.
+The arbiter serves the four external masters and the bridge with rotating priority, starting after the last owner. The
+last owner is the master of the latest address phase, from the clock of that address phase on. A grant that changes
+at a clock edge takes the bus as sampled at that edge, where the agent losing GNT# samples it for the last time. GNT#
+moves from one agent to another at once only if FRAME# or IRDY# is asserted there. Otherwise one clock passes with no
+GNT# asserted, so an agent that has seen its GNT# on the idle bus and drives AD has released it before the next agent
+can see its own. A master granted on an idle bus that does not start within 16
+clocks is passed over: its GNT# is removed for one clock, and the next requester after it in the rotation, the bridge
+included, is granted. With no request the bus is parked on the bridge, which then drives AD to 0, C/BE# to 0000 and PAR
+one clock later.
 
 PAR is driven one clock after every AD value that the bridge drives. On bad received data (writes to the bridge, reads
 by the bridge) PERR# is asserted in the second clock after the data phase when Parity Error Response is set, driven high

@@ -12,8 +12,8 @@ module pci_arbiter (
   output logic       bridge_grant_next,
 
   input  logic       bus_frame,
+  input  logic       bus_irdy,
   input  logic       bus_frame_q,
-  input  logic       bus_irdy_q,
   output logic [2:0] bus_owner
 );
 
@@ -34,10 +34,14 @@ module pci_arbiter (
   logic [AGENTS-1:0] grant_last;
   logic [AGENTS-1:0] grant_next;
   logic [2:0] granted;
-  logic [2:0] last_start;
+  logic [2:0] last_granted;
+  logic [2:0] last_owner;
+  logic [2:0] rotate_after;
   logic [3:0] idle_count;
   logic idle;
+  logic address_start;
   logic start_missed;
+  logic pass_over;
 
   // arbiter clock
   // A bus parked on the bridge with no request and no transaction changes nothing here, because the parked grant also
@@ -67,9 +71,13 @@ module pci_arbiter (
       req_q <= ~io_req_n_i;
   end
 
+  // A new GNT# is first seen at the edge where the grant register loads, so every decision takes the bus as the pads
+  // show it at that edge: the idle state, and an address phase whose master becomes the last owner at once.
   assign requests = {bridge_req, req_q};
-  assign idle = !bus_frame_q && !bus_irdy_q;
+  assign idle = !bus_frame && !bus_irdy;
+  assign address_start = bus_frame && !bus_frame_q;
   assign start_missed = idle_count == START_LIMIT;
+  assign pass_over = idle && |grant && start_missed;
 
   always_comb begin
     granted = '0;
@@ -81,9 +89,12 @@ module pci_arbiter (
   end
 
   // rotating priority
+  // A master that is passed over takes the place of the last owner, so the rotation goes on after it.
   logic [AGENTS-1:0] eligible;
   logic candidate_any;
   logic [2:0] candidate;
+
+  assign rotate_after = address_start ? last_granted : last_owner;
 
   always_comb begin
     eligible = requests;
@@ -94,7 +105,7 @@ module pci_arbiter (
     candidate = BRIDGE;
     for (int step = AGENTS; step >= 1; step--) begin
       logic [2:0] agent;
-      agent = last_start;
+      agent = rotate_after;
       for (int k = 0; k < step; k++) begin
         agent = next_agent(agent);
       end
@@ -145,7 +156,6 @@ module pci_arbiter (
   // owner of the transaction
   // A master starts in the clock after it samples its GNT#, so the owner is the agent that was granted in the clock
   // before the address phase.
-  logic [2:0] last_granted;
 
   always_comb begin
     last_granted = bus_owner;
@@ -159,13 +169,13 @@ module pci_arbiter (
   always_ff @(posedge arbiter_clk or negedge pci_rst_n) begin
     if (!pci_rst_n) begin
       bus_owner <= BRIDGE;
-      last_start <= BRIDGE;
+      last_owner <= BRIDGE;
     end else begin
-      if (bus_frame && !bus_frame_q) begin
+      if (address_start) begin
         bus_owner <= last_granted;
-      end
-      if (bus_frame_q) begin
-        last_start <= bus_owner;
+        last_owner <= last_granted;
+      end else if (pass_over) begin
+        last_owner <= granted;
       end
     end
   end

@@ -45,7 +45,6 @@ module pci_io (
   output logic        bus_devsel,
   output logic [3:0]  bus_cbe_n,
   output logic        bus_frame_q,
-  output logic        bus_irdy_q,
   output logic [31:0] bus_ad_q,
   output logic [3:0]  bus_cbe_n_q,
   output logic        bus_perr_q,
@@ -96,6 +95,7 @@ module pci_io (
   // input registers
   // AD and C/BE# are used only from the address phase and from data phases, which have FRAME# or IRDY# asserted. The
   // parity check, PERR# and the SERR# edge detector keep the clock on until their flags have cleared.
+  logic bus_irdy_q;
   logic perr_on;
   logic perr_drive;
   logic serr_q;

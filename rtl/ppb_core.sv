@@ -1163,7 +1163,6 @@ module ppb_core
   logic [3:0]  mst_cbe_n;
   logic        mst_receive;
   logic        bridge_grant_next;
-  logic        bus_irdy_q;
 
   pci_target u_pci_target (
     .scan_en               (scan_en),
@@ -1304,8 +1303,8 @@ module ppb_core
     .bridge_grant      (bridge_grant),
     .bridge_grant_next (bridge_grant_next),
     .bus_frame         (bus_frame),
+    .bus_irdy          (bus_irdy),
     .bus_frame_q       (bus_frame_q),
-    .bus_irdy_q        (bus_irdy_q),
     .bus_owner         (bus_owner)
   );
 
@@ -1354,7 +1353,6 @@ module ppb_core
     .bus_devsel        (bus_devsel),
     .bus_cbe_n         (bus_cbe_n),
     .bus_frame_q       (bus_frame_q),
-    .bus_irdy_q        (bus_irdy_q),
     .bus_ad_q          (bus_ad_q),
     .bus_cbe_n_q       (bus_cbe_n_q),
     .bus_perr_q        (bus_perr_q),
