@@ -347,10 +347,14 @@ end in master abort.
      - Response
    * - write, an entry of ``u_pwu`` free and earlier entries committed
      - TRDY# from clock 2, one data phase per clock
+   * - write, an entry free and the last entry of an earlier write not yet committed
+     - TRDY# once that entry is committed, at clock 7 at the latest, or retry at clock 7 if it is still open at clock 6
    * - write, no entry free or the core domain in reset
      - retry (STOP# without TRDY#)
    * - write reaching a 256-byte boundary, or a data phase whose byte enables would make the memory write TLP illegal
-     - the entry ends and a new one starts; without a free entry for the next phase, disconnect without data
+     - the entry ends and a new one starts
+   * - a data phase, the first included, after which no entry of ``u_pwu`` is free
+     - disconnect without data at the next data phase
    * - write or read with AD[1:0] not 00 (a burst order other than linear)
      - disconnect with the first data phase (TRDY# and STOP# together)
    * - read, core domain in reset, lookup channel busy, or an earlier posted write not yet committed

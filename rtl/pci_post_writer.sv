@@ -165,7 +165,9 @@ module pci_post_writer (
   logic [3:0] last_be;
   logic [31:2] write_addr;
 
-  assign wr_commit = wr_open && entry_open && (head_valid ? head_new : !push_q && !burst_active);
+  // An open entry with no word left to take is committed once the burst has ended, or while a new burst has queued
+  // nothing, since that burst's first data phase waits for the commit and then starts an entry of its own.
+  assign wr_commit = wr_open && entry_open && (head_valid ? head_new : !push_q && (!burst_active || burst_first));
   assign wr_start = wr_open && head_valid && head_new && !entry_open;
   assign wr_valid = wr_open && head_valid && !(head_new && entry_open);
   assign wr_drop = !wr_open && entry_open;

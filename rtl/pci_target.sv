@@ -322,9 +322,16 @@ module pci_target
         end else if (!wr_open) begin
           state_next = STOP_WAIT;
           tgt_stop_next = 1'b1;
-        end else if (burst_first) begin
-          tgt_trdy_next = !writes_pending;
-          tgt_stop_next = !writes_pending && single_phase;
+        end else if (burst_first && !transfer) begin
+          // The first data phase waits for the last entry of an earlier burst to commit, and is retried at clock 7
+          // if that entry is still open at clock 6.
+          if (!writes_pending) begin
+            tgt_trdy_next = 1'b1;
+            tgt_stop_next = single_phase;
+          end else if (clock_count == TIMEOUT_CLOCK) begin
+            state_next = STOP_WAIT;
+            tgt_stop_next = 1'b1;
+          end
         end else if (!entry_room) begin
           state_next = STOP_WAIT;
           tgt_stop_next = 1'b1;
@@ -436,7 +443,7 @@ module pci_target
           burst_first <= 1'b0;
           dw_addr <= dw_addr + 1'b1;
         end
-        if (state == READ_WAIT) begin
+        if (state == READ_WAIT || (state == WRITE && burst_first)) begin
           clock_count <= clock_count + 1'b1;
         end
       end
