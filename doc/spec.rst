@@ -1496,6 +1496,41 @@ checks that memory BIST passed.
        and a hot reset in L1, and the first access after each (the hot reset in L1 is followed to ``pci_rst_n`` and
        ended by ``perst_n``; with ``+hot_reset`` it runs its whole 2 ms)
 
+Five directed runs check the secondary bus rules of the target and the arbiter at the pins. The sign-off command takes
+at most twelve runs of the main bench, so they stand in its configuration as a second bench of the same top. Its
+mutant and coverage checks run them, and each must pass with no mutant on, but its bench and gate-level checks do not,
+and a release counts only the main bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``+test=write_commit``
+     - a write claimed while the last entry of the burst before it is still being written, after a last data phase
+       that cannot join its entry and after a burst that crosses a 256-byte boundary near its end, each with TRDY# or
+       a retry within 8 clocks; then a mix of back-to-back upstream writes with mixed byte enables from several masters,
+       each word arriving upstream exactly once
+   * - ``+test=write_entries``
+     - the root port short of posted credits with seven entries of ``u_pwu`` held, then a two-phase write whose second
+       phase needs an entry of its own: disconnect without data at the second phase, the retried phase upstream once
+       the credits return, and a later write and an upstream read completing
+   * - ``+test=arbiter_pass_over``
+     - a master that holds REQ# and never starts, during another master's write and on a bus parked on the bridge:
+       GNT# removed after 16 idle clocks, the next requester in the rotation granted (the bridge included), and a
+       downstream write that waits for the bus delivered
+   * - ``+test=arbiter_idle``
+     - a GNT# given on the busy bus that is still asserted at the first idle clock, to a master that steps its address
+       and to one that withdraws its request and parks: one clock with no GNT# and no driver on AD before the next
+       agent, the bridge's parking included
+   * - ``+test=arbiter_rotation``
+     - a one-phase write by a lone master with two others requesting from the clock before its address phase to its
+       clock 2, against a bench target and against the bridge: the first requester after the new owner is granted
+
+The monitor also requires a clock with no driver on AD whenever AD passes from one agent to another. It sees the bench
+agents' output enables, and takes the bridge as driving when no bench agent drives AD and AD is not all ones, so a
+bridge driving all ones is not seen there. C/BE# and PAR turnarounds are not checked.
+
 The idle-power check also runs ``+test=idle_l0s``, with L0s alone enabled at both ends, and ``+test=idle_l0``, without
 either ASPM enable, which fails if the chip enters L0s. They give idle with L0s and in L0 for reference, and are not
 among the sign-off command's runs, which are at most twelve. It runs the idle run a second time with its activity taken

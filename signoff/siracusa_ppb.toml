@@ -29,6 +29,12 @@ gds = "build/backend/final/pcie_phy.gds"
 lib = { slow = "views/phy/pcie_phy_slow_1p08V_125C.lib", typical = "views/phy/pcie_phy_typ_1p20V_25C.lib", fast = "views/phy/pcie_phy_fast_1p32V_m40C.lib" }
 model = ["tb/phy_bench_pkg.sv", "tb/pcie_phy_model.sv"]
 
+# directed runs of the secondary bus rules, beside the main bench's twelve runs, which are the most that it may have
+[[extra_bench]]
+top = "siracusa_ppb_tb"
+files = ["tb/lp_pkg.sv", "tb/pci_bench_pkg.sv", "model/ppb_model.sv", "tb/link_partner.sv", "tb/pci_bus_master.sv", "tb/pci_memory_target.sv", "tb/pci_io_device.sv", "tb/pci_monitor.sv", "tb/siracusa_ppb_tb.sv"]
+plusargs = ["+test=write_commit", "+test=write_entries", "+test=arbiter_pass_over", "+test=arbiter_idle", "+test=arbiter_rotation"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
