@@ -52,7 +52,9 @@ for run in $runs; do
   if [ $run = idle_l1 ]; then
     arguments="+test=idle +window=l1"
   fi
-  timeout 3600 "$simulator" $arguments +activity="$work/$run.saif" +verilator+rand+reset+2 > "$work/$run.log" 2>&1 &
+  # Every register starts at one. A flop's asynchronous reset acts here only on its falling edge, and a random start
+  # can leave a reset synchronizer's output low already, so the registers behind it never see their reset.
+  timeout 3600 "$simulator" $arguments +activity="$work/$run.saif" +verilator+rand+reset+1 > "$work/$run.log" 2>&1 &
 done
 wait
 
