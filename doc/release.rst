@@ -82,6 +82,30 @@ The items that stay open:
      - RMS estimate above the DC limit on 119 ``pclk`` nets (worst 224%) and 9 ``pci_clk`` nets (worst 131%)
      - The kit gives DC limits only, and no RMS limit against which self-heating could be judged.
 
+Known faults
+~~~~~~~~~~~~
+
+Release 1.3, like the releases before it, has five faults of the secondary bus, seen at the pins with legal input.
+They are mended in the RTL at commits 7ec021f and 59c6e8e, which a new layout carries (see the README). The mended
+design is not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Seen at the pins
+   * - a write claimed while the last entry of the upstream burst before it is still being written
+     - DEVSEL#, then neither TRDY# nor STOP#: the secondary bus hangs
+   * - the first data phase of an upstream write takes the last free entry of ``u_pwu``
+     - the second phase is taken with no entry free, and the next upstream write hangs the bus
+   * - a master granted on the idle bus that never starts
+     - passed over and granted again at once, so no other agent, the bridge included, gets the bus
+   * - a GNT# given on the busy bus that meets the idle bus
+     - GNT# moves to the next agent, or the bridge parks, with no clock between, so AD changes driver without a
+       turnaround
+   * - the grant decided in the clock after an address phase
+     - rotates from the owner before it
+
 What changed for a user
 ~~~~~~~~~~~~~~~~~~~~~~~
 
