@@ -148,3 +148,9 @@ built = "build/phy_views/*.lib"
 [power]
 sources.VDD = [["TopMetal2", 986.66, 2461.00], ["TopMetal2", 2461.00, 1395.66], ["TopMetal2", 1991.66, 289.00], ["TopMetal2", 289.00, 1220.66], ["TopMetal2", 1392.66, 2461.00]]
 sources.VSS = [["TopMetal1", 1072.50, 2441.00], ["TopMetal2", 2441.00, 1476.92], ["TopMetal1", 2272.40, 309.00], ["TopMetal2", 309.00, 1302.38], ["TopMetal1", 1473.50, 2441.00]]
+# Traffic cannot reach the SRAMs' port rate, because each direction of the link carries one word every two pclk cycles
+# and the four PCI-side ports share one bus. Each SRAM is therefore charged with both its ports accessed on every clock
+# edge, at the largest energy of an edge in the typical Liberty (37.728 pJ), on top of its simulated power:
+# 37.728 pJ at 125 MHz and 33.33 MHz for a two-port macro, at 125 MHz for a single-port one.
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 5.974
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.716
