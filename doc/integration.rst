@@ -3,7 +3,7 @@ Integration notes
 
 Siracusa-PPB is delivered as one flat level, ``siracusa_ppb``, with its pad ring, seal ring and metal fill. The board
 sees the pads of the interface description. This note lists what chip integration and board design must provide or set.
-Figures come from the closing run final-4 unless another run is named.
+Figures come from the closing run final-11 unless another run is named.
 
 Hand-off views
 --------------
@@ -49,7 +49,7 @@ SRAMs, the PHY and the I/O cells of the signal and supply pads. Row fillers, bon
 left out, and no decap or tap cell is placed.
 
 The slow SPEF is extracted with the kit's worst-case wire rules, the typical one with its nominal rules and the fast
-one with its best-case rules, which put 1,276, 1,144 and 1,010 pF on the chip's nets on final-4. The
+one with its best-case rules, which put 1,286, 1,153 and 1,018 pF on the chip's nets on final-11. The
 extractor takes the pin shapes of each I/O cell's pad pin for wire, so about 1.5 pF on each pad net is removed before
 the file is written, as in the flow's own timing. The timing models are built on these parasitics.
 
@@ -79,18 +79,18 @@ Supplies
    * - Net
      - Pads
      - Feeds
-     - Full load (final-4)
-     - Power virus (final-4)
+     - Full load (final-11)
+     - Power virus (final-11)
    * - VDD, VSS at 1.2 V
      - 9 and 10, 14 and 15 (mid-north), 39 and 40, 61 and 62, 86 and 87
      - core ring, power mesh, SRAMs and standard cells
-     - 5.5 mA (6.66 mW)
-     - 10.0 mA (12.04 mW)
+     - 5.9 mA (7.13 mW)
+     - 10.1 mA (12.14 mW)
    * - IOVDD, IOVSS at 3.3 V
      - 4 and 5, 21 and 22, 31 and 32, 55 and 56
      - pad ring only, kept apart from the core grid
      - 5.9 mA (19.63 mW)
-     - 14.4 mA (47.45 mW), with peaks of 0.66 A for about 1.6 ns
+     - 14.4 mA (47.36 mW), with peaks of 0.66 A for about 1.6 ns
    * - VDDPHY, VSSPHY
      - 81 and 82, at the south-west corner
      - the PHY only
@@ -149,6 +149,10 @@ must replace the black box before tapeout. The chip is built against these views
        registered output with the timing of P0s. P1 is acknowledged within 4 cycles of the request, and P0 from P1
        within 125 cycles (1 us), which the L1 Exit Latency of the chip counts on. ``pclk_in`` is on the chip's wake
        branch, so it keeps running while the chip's own clock tree is stopped in L1
+   * - ``pclk`` start
+     - ``pclk`` runs from 4 ns after ``pipe_reset_n`` rises and stops while ``pipe_reset_n`` is low, as in the
+       testbench's PHY model. A later start delays memory BIST, the link's Detect and the release of ``pci_rst_n`` by
+       the same time
    * - ``pclk`` output
      - 125 MHz, driving at most 0.5 pF. The chip's wake branch, ahead of its ``pclk`` root gate, takes it back to
        ``pclk_in`` through the test multiplexer and a short buffer chain, so ``pclk_in`` runs whenever ``pclk`` does
@@ -179,11 +183,12 @@ Clocks and resets
 
 While ``perst_n`` is low, the whole chip is in reset, the PHY is held in reset and ``pci_rst_n`` is asserted. When
 ``perst_n`` rises, memory BIST runs on all nine SRAMs, the A ports on ``pclk`` and then the B ports on ``pci_clk``. It
-is done 97.6 us after ``perst_n`` rises, with ``pci_clk`` at 33.33 MHz. The link stays in Detect and ``pci_rst_n`` stays
-asserted until then, and ``pci_rst_n`` is released about three PCI clocks later. The PHY starts ``pclk`` only when it
-leaves reset, so the reference clock and ``pci_clk`` must run before ``perst_n`` rises. The PCI Local Bus Specification
-requires RST# to stay asserted for 100 us after the clock is stable (Timing Specification, Clock Specification, table
-"Clock and Reset Specifications"), so ``pci_clk`` must be stable at least 3 us before ``perst_n`` rises.
+is done 97.6 us after the PHY starts ``pclk`` (PHY macro, ``pclk`` start), with ``pci_clk`` at 33.33 MHz. The link stays
+in Detect and ``pci_rst_n`` stays asserted until then, and ``pci_rst_n`` is released about three PCI clocks later. The
+PHY starts ``pclk`` only when it leaves reset, so the reference clock and ``pci_clk`` must run before ``perst_n`` rises.
+The PCI Local Bus Specification requires RST# to stay asserted for 100 us after the clock is stable (Timing
+Specification, Clock Specification, table "Clock and Reset Specifications"), so ``pci_clk`` must be stable at least 3 us
+before ``perst_n`` rises.
 
 Software asserts ``pci_rst_n`` alone through the Secondary Bus Reset bit, for as long as the bit is set. A hot reset
 from the link resets both domains and asserts ``pci_rst_n``, while a link down resets the core domain alone, as the
@@ -205,9 +210,9 @@ memory BIST flags use AD pins, as the interface description gives under Test pin
 
 Scan shift needs ``test_mode`` and ``scan_en`` high. The ``pci_clk`` pad then clocks every flop, at up to 20 MHz
 (``scan_clk``, 50 ns). The tester drives the scan inputs on ``pci_ad[7:0]`` and reads the scan outputs on
-``pci_ad[15:8]``. One load takes 923 shift clocks. For capture, ``scan_en`` is low and ``pci_ad[18]`` and ``pci_ad[19]``
-enable a pulse of the ``pclk`` and the ``pci_clk`` tree. The chains hold 7,378 flops and 8 lockup latches, which sit
-where a chain passes from one clock tree to the other (scan shift check on final-4).
+``pci_ad[15:8]``. One load takes 936 shift clocks. For capture, ``scan_en`` is low and ``pci_ad[18]`` and ``pci_ad[19]``
+enable a pulse of the ``pclk`` and the ``pci_clk`` tree. The chains hold 7,482 flops and 8 lockup latches, which sit
+where a chain passes from one clock tree to the other (scan stitching and scan shift check on final-11).
 
 .. list-table::
    :header-rows: 1
@@ -219,40 +224,42 @@ where a chain passes from one clock tree to the other (scan shift check on final
    * - 0
      - ``pci_ad[0]`` (51)
      - ``pci_ad[8]`` (27)
-     - 923
+     - 936
    * - 1
      - ``pci_ad[1]`` (52)
      - ``pci_ad[9]`` (28)
-     - 923
+     - 936
    * - 2
      - ``pci_ad[2]`` (53)
      - ``pci_ad[10]`` (29)
-     - 922
+     - 935
    * - 3
      - ``pci_ad[3]`` (54)
      - ``pci_ad[11]`` (30)
-     - 922
+     - 935
    * - 4
      - ``pci_ad[4]`` (57)
      - ``pci_ad[12]`` (33)
-     - 922
+     - 935
    * - 5
      - ``pci_ad[5]`` (58)
      - ``pci_ad[13]`` (34)
-     - 922
+     - 935
    * - 6
      - ``pci_ad[6]`` (59)
      - ``pci_ad[14]`` (35)
-     - 922
+     - 935
    * - 7
      - ``pci_ad[7]`` (60)
      - ``pci_ad[15]`` (36)
-     - 922
+     - 935
 
-Memory BIST has no start pin. It runs after every rising edge of ``perst_n``, so a tester starts it by pulsing
-``perst_n`` with the reference clock and ``pci_clk`` running. With ``test_mode`` high and ``scan_en`` low,
-``pci_ad[16]`` shows that BIST is done and ``pci_ad[17]`` that all nine SRAMs passed. In functional mode, configuration
-register 74h holds the done bit and one pass bit for each SRAM.
+Memory BIST has no start pin. It runs after every rising edge of ``perst_n``. In test mode both clock trees run from the
+``pci_clk`` pad, and BIST runs below their root gates, whose enables are then ``pci_ad[18]`` and ``pci_ad[19]``. With
+``test_mode`` high, ``scan_en`` low and ``pci_clk`` running, a tester pulses ``perst_n`` low while ``pci_ad[19:18]`` are
+low, so that no flop below the root gates is clocked when its reset ends, and then holds ``pci_ad[19:18]`` high for at
+least 5,140 ``pci_clk`` cycles. ``pci_ad[16]`` then shows that BIST is done and ``pci_ad[17]`` that all nine SRAMs
+passed. In functional mode, configuration register 74h holds the done bit and one pass bit for each SRAM.
 
 Metal-only fixes
 ----------------
@@ -310,7 +317,6 @@ Open items
 * The Vendor ID and Device ID must be set.
 * The package is not chosen. Its supply inductance decides the I/O bounce, and the east edge, with 11 drivers on one
   IOVDD and IOVSS pair, is the first place to add a pair.
-* Idle standard-cell power is 40.5% of full load against the specification's 15% (2.59 mW against 6.40 mW, final-4),
-  which matters for the fanless enclosure's thermal budget. The idle-power description gives the cause. The README's Status gives this and the other open sign-off items.
+* The chip is not signed off. The README's Status gives the open sign-off items.
 * The power virus enables each SRAM port in only a few percent of its cycles, so the VDD and VSS currents under it are
   below what the SRAMs can draw. The static drop stays far inside its limit at the larger bound.

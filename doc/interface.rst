@@ -82,6 +82,9 @@ Ports
      - sg13g2_IOPadIn
      - scan shift enable, 0 in functional operation
 
+While ``pci_rst_n`` is asserted in functional mode, GNT# is driven high, and AD, C/BE#, PAR, FRAME#, IRDY#, TRDY#,
+DEVSEL#, STOP# and PERR# are not driven.
+
 The chip also has five VDD and five VSS core supply pads, four IOVDD and four IOVSS pads for the pad ring, and the PHY's
 own VDDPHY and VSSPHY pads.
 
@@ -121,8 +124,9 @@ Test pins
      - scan shift: ``pci_clk`` clocks every flop, scan in on ``pci_ad[7:0]``, scan out on ``pci_ad[15:8]``
    * - 1
      - 0
-     - capture, one pulse per tree as ``pci_ad[18]`` (``pclk`` tree) and ``pci_ad[19]`` (``pci_clk`` tree) enable it;
-       ``pci_ad[16]`` shows memory BIST done and ``pci_ad[17]`` shows that all nine SRAMs passed
+     - capture, one pulse per tree as ``pci_ad[18]`` (``pclk`` tree) and ``pci_ad[19]`` (``pci_clk`` tree) enable it.
+       Memory BIST runs below the same root gates, so its clocks pass only while the tree's enable (or ``scan_en``) is
+       high. ``pci_ad[16]`` shows memory BIST done and ``pci_ad[17]`` shows that all nine SRAMs passed
 
 Configuration registers
 -----------------------
@@ -388,15 +392,22 @@ DWs with the first and last byte enables and 1111 between, and a retried request
 Secondary bus: arbitration, parking and parity
 ----------------------------------------------
 
-The arbiter serves the four external masters and the bridge with rotating priority, starting after the last owner. The
-last owner is the master of the latest address phase, from the clock of that address phase on. A grant that changes
-at a clock edge takes the bus as sampled at that edge, where the agent losing GNT# samples it for the last time. GNT#
-moves from one agent to another at once only if FRAME# or IRDY# is asserted there. Otherwise one clock passes with no
-GNT# asserted, so an agent that has seen its GNT# on the idle bus and drives AD has released it before the next agent
-can see its own. A master granted on an idle bus that does not start within 16
-clocks is passed over: its GNT# is removed for one clock, and the next requester after it in the rotation, the bridge
-included, is granted. With no request the bus is parked on the bridge, which then drives AD to 0, C/BE# to 0000 and PAR
-one clock later.
+The arbiter serves the four external masters and the bridge with rotating priority in the order 0, 1, 2, 3, bridge,
+starting after the last owner. The last owner is the agent whose address phase came last, and every grant from the clock
+after that address phase rotates from it. A grant that changes at a clock edge takes the bus as sampled at that edge,
+where the agent losing GNT# samples it for the last time. GNT# moves from one agent to another at once only if FRAME# or
+IRDY# is asserted there. Otherwise one clock passes with no GNT# asserted, so an agent that has seen its GNT# on the
+idle bus and drives AD has released it before the next agent can see its own. While the bus is busy and another agent
+requests, GNT# leaves its owner in the clock after the address phase, or 2 clocks after that agent asserts REQ# if this
+is later. A master granted on an idle bus that does not start within 16 clocks is passed over: its GNT# is removed for
+one clock, and the next requester after it in the rotation, the bridge included, is granted. A master passed over as
+the only requester gets its GNT# again after that free clock.
+
+On a bus parked on the bridge, GNT# is asserted 3 clocks after REQ#. GNT# is removed 2 clocks after its master
+withdraws REQ#. With no request the bus is parked on the bridge, which drives AD to 0 and C/BE# to 0000 from the second
+clock after the last GNT# is removed or ``pci_rst_n`` is released, and PAR one clock later. When the last GNT# is
+removed during a transaction, AD and C/BE# are driven from the clock after the first clock with FRAME# and IRDY#
+deasserted.
 
 PAR is driven one clock after every AD value that the bridge drives. On bad received data (writes to the bridge, reads
 by the bridge) PERR# is asserted in the second clock after the data phase when Parity Error Response is set, driven high

@@ -1115,7 +1115,7 @@ Memory BIST runs March C- on all nine SRAMs in parallel after every ``perst_n``,
 ports of all nine are tested first on ``pclk``, then the B ports of the seven two-port SRAMs on ``pci_clk``, with a
 compare stage on ``pci_clk`` beside each two-port SRAM, since both ports reach the same array. Each port's BIST enable
 stays high for 2,565 cycles, with no access in the cycle before or after it changes, and the test is done 97.6 us after
-``perst_n`` rises (33.33 MHz ``pci_clk``). The data backgrounds are solid 0 and 1; the bit-mask pins are tied high and
+the PHY starts ``pclk`` (33.33 MHz ``pci_clk``). The data backgrounds are solid 0 and 1; the bit-mask pins are tied high and
 tested only as write enables. Pass and fail are latched per SRAM in a status register that configuration reads. It never
 runs while the buffers hold traffic, because both domain resets are held until it is done.
 
