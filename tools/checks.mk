@@ -11,7 +11,7 @@ TOP_LAYER_DATABASE ?= $(BUILD)/backend/final/$(DESIGN).def
 
 .PHONY: checks checks-test scan-check scan-check-test xprop-check xprop-check-test idle-power idle-power-test \
   clock-report clock-report-test top-layer top-layer-placed top-layer-test tx-l0s-code tx-l0s-code-test \
-  supply-current supply-current-test spef-nets spef-nets-test
+  supply-current supply-current-test spef-nets spef-nets-test sram-duty
 
 # supply-current reads the currents of a finished sign-off run, so make signoff runs it after the others
 CHECKS_BESIDE_SIGNOFF := scan-check xprop-check idle-power clock-report top-layer tx-l0s-code spef-nets
@@ -61,6 +61,9 @@ xprop-check-test:
 # idle against full-load standard-cell power, with activity from the bench on the netlist
 idle-power:
 	checks/idle_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS)/idle_power
+# share of the clock edges with each SRAM port enabled, in the power virus's run of idle-power
+sram-duty:
+	python3 checks/sram_duty.py $(CHECKS)/idle_power/power_virus.saif $(CHECK_NETLIST) $(CHECKS)/idle_power/power_virus.log
 idle-power-test:
 	checks/idle_power_test.sh $(CHECK_DEF) $(CHECKS)/idle_power $(CHECKS)/idle_power_test $(CHECK_NETLIST)
 
