@@ -3,7 +3,7 @@ Integration notes
 
 Siracusa-PPB is delivered as one flat level, ``siracusa_ppb``, with its pad ring, seal ring and metal fill. The board
 sees the pads of the interface description. This note lists what chip integration and board design must provide or set.
-Figures come from the closing run final-11 unless another run is named.
+Figures come from the closing run final-12 unless another run is named.
 
 Hand-off views
 --------------
@@ -49,7 +49,7 @@ SRAMs, the PHY and the I/O cells of the signal and supply pads. Row fillers, bon
 left out, and no decap or tap cell is placed.
 
 The slow SPEF is extracted with the kit's worst-case wire rules, the typical one with its nominal rules and the fast
-one with its best-case rules, which put 1,286, 1,153 and 1,018 pF on the chip's nets on final-11. The
+one with its best-case rules, which put 1,286, 1,153 and 1,018 pF on the chip's nets on final-12. The
 extractor takes the pin shapes of each I/O cell's pad pin for wire, so about 1.5 pF on each pad net is removed before
 the file is written, as in the flow's own timing. The timing models are built on these parasitics.
 
@@ -79,18 +79,18 @@ Supplies
    * - Net
      - Pads
      - Feeds
-     - Full load (final-11)
-     - Power virus (final-11)
+     - Full load (final-12)
+     - Power virus (final-12)
    * - VDD, VSS at 1.2 V
      - 9 and 10, 14 and 15 (mid-north), 39 and 40, 61 and 62, 86 and 87
      - core ring, power mesh, SRAMs and standard cells
      - 5.9 mA (7.13 mW)
-     - 10.1 mA (12.14 mW)
+     - 53.1 mA (63.73 mW)
    * - IOVDD, IOVSS at 3.3 V
      - 4 and 5, 21 and 22, 31 and 32, 55 and 56
      - pad ring only, kept apart from the core grid
      - 5.9 mA (19.63 mW)
-     - 14.4 mA (47.36 mW), with peaks of 0.66 A for about 1.6 ns
+     - 16.3 mA (53.82 mW), with peaks of 0.66 A for about 1.6 ns
    * - VDDPHY, VSSPHY
      - 81 and 82, at the south-west corner
      - the PHY only
@@ -98,10 +98,10 @@ Supplies
      - from the PHY's own data
 
 The currents are means at the typical corner. Full load is the workload's steady window of sustained traffic in both
-directions, which the idle-power description defines, and the power virus is taken over its whole run, memory BIST and
-link training included. The static IR drop description gives the virus's groups and a bound of about 52 mA on VDD if
-every SRAM port were accessed on every clock edge. A VDD or VSS pad therefore carries 2.0 mA on average under the virus
-and about 10 mA at that bound. The IOVDD peak is the whole AD bus, C/BE# and PAR switching together into 10 pF each at
+directions, which the idle-power description defines. The power virus is taken over its whole run, memory BIST and
+link training included, with every SRAM port charged as if accessed on every edge of its clock (51.25 mW of the core's
+63.73 mW), as the static IR drop description gives. A VDD or VSS pad therefore carries 10.6 mA on average under the
+virus. The IOVDD peak is the whole AD bus, C/BE# and PAR switching together into 10 pF each at
 the fast corner.
 
 The chip has no decoupling of its own on IOVDD. The board must place at least 3.3 nF at each of the four IOVDD and IOVSS
@@ -212,7 +212,7 @@ Scan shift needs ``test_mode`` and ``scan_en`` high. The ``pci_clk`` pad then cl
 (``scan_clk``, 50 ns). The tester drives the scan inputs on ``pci_ad[7:0]`` and reads the scan outputs on
 ``pci_ad[15:8]``. One load takes 936 shift clocks. For capture, ``scan_en`` is low and ``pci_ad[18]`` and ``pci_ad[19]``
 enable a pulse of the ``pclk`` and the ``pci_clk`` tree. The chains hold 7,482 flops and 8 lockup latches, which sit
-where a chain passes from one clock tree to the other (scan stitching and scan shift check on final-11).
+where a chain passes from one clock tree to the other (scan stitching and scan shift check on final-12).
 
 .. list-table::
    :header-rows: 1
@@ -318,5 +318,3 @@ Open items
 * The package is not chosen. Its supply inductance decides the I/O bounce, and the east edge, with 11 drivers on one
   IOVDD and IOVSS pair, is the first place to add a pair.
 * The chip is not signed off. The README's Status gives the open sign-off items.
-* The power virus enables each SRAM port in only a few percent of its cycles, so the VDD and VSS currents under it are
-  below what the SRAMs can draw. The static drop stays far inside its limit at the larger bound.

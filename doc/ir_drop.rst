@@ -8,9 +8,9 @@ at 1.25 times the power virus's power. Static drop is proportional to current, s
 virus's own power (``ir_drop_pct`` in the locked limits). The I/O supply is a separate net and is treated in the I/O
 supply description.
 
-All figures below come from the closing run final-4 (commit afb6aac) unless another run is named. The drop maps
-and the figures of the drop are redrawn from a run's ``ir`` folder by ``make ir-maps IR_RUN=<sign-off folder>``, which
-also prints the worst pin and the 1.25 times figure of each net.
+All figures below come from the closing run final-12 unless another run is named. The drop maps and the figures of the
+drop are redrawn from a run's ``ir`` folder by ``make ir-maps IR_RUN=<sign-off folder>``, which also prints the worst pin
+and the 1.25 times figure of each net.
 
 Power virus
 -----------
@@ -18,59 +18,101 @@ Power virus
 The report on power oscillation in LLM inference workloads and GPU power-delivery resonance (II.B, The LLM-PDN Resonance
 Problem) cites synthetic stressors, tuned to a supply network's resonance, that gave about twice the droop of real
 workloads. The IR analysis is therefore run on a synthetic load built to exceed any real traffic, not on the workload.
-The testbench run ``+test=power_virus`` does the following after the link is up:
+The testbench run ``+test=power_virus`` brings the link up after memory BIST and presets 16 blocks of host memory with
+alternating data (``5555_5555h``, ``AAAA_AAAAh``), so every AD line and every SRAM data bit toggles on each data phase.
+Nine streams then run together and are held busy for 250 us once every one of them has started:
 
-* 16 blocks of host memory are preset with alternating data (``5555_5555h``, ``AAAA_AAAAh``), so every AD line and every
-  SRAM data bit toggles on each data phase.
-* Eight upstream threads, two per PCI bus master, each repeat a 256-byte Memory Read Multiple and a 256-byte posted
-  write, which keeps all eight delayed-transaction entries prefetching and the PCI bus saturated.
-* Downstream, six rounds of eight back-to-back 256-byte posted writes alternate between the memory and prefetchable
-  windows, each round followed by two 64-DW reads.
+* Eight upstream threads, two per PCI bus master, each repeat a 256-byte posted write and a 256-byte Memory Read
+  Multiple, which keeps all eight delayed-transaction entries prefetching and the PCI bus saturated.
+* The link partner repeats rounds of eight back-to-back 256-byte posted writes, alternating between the memory and
+  prefetchable windows, each round followed by two 64-DW reads.
+* The link partner NAKs one TLP of the chip every 10 us, once the one before has gone out, so the replay buffer is read
+  as well as written.
+
+In sign-off's power run on final-12 the streams ran for 253.9 us. The secondary bus carried 7,168 data phases in that time, on 85% of its clocks
+(3,008 of downstream writes and 4,160 of upstream transfers), and the partner sent 21 NAKs.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+Traffic cannot access an SRAM port on every edge of its clock. Each direction of the link carries one 32-bit word every
+two ``pclk`` cycles, the B ports of the seven two-port SRAMs share the secondary bus and its one data phase per clock,
+and each pair of posted-write or prefetch SRAMs takes one access per cycle between its two macros. The table gives the
+share of each port's clock edges with its memory enable high in the virus run on final-12's netlist, over the span from
+link up to the end of the run (``make sram-duty``, on the dump of the idle-power check). Memory BIST, which accesses
+every port on every edge, runs before link up and is not in this span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - A port (``pclk``)
+     - B port (``pci_clk``)
+   * - ``u_replay_ram`` (single port)
+     - 21.38%
+     -
+   * - ``u_rx_ram`` (single port)
+     - 0.48%
+     -
+   * - ``u_pwd_ram0``, ``u_pwd_ram1`` (downstream posted writes)
+     - 3.45% each
+     - 12.92% each
+   * - ``u_pwu_ram0``, ``u_pwu_ram1`` (upstream posted writes)
+     - 3.45% each
+     - 12.92% each
+   * - ``u_pf_ram0``, ``u_pf_ram1`` (prefetch)
+     - 3.45% each
+     - 12.92% each
+   * - ``u_rc_ram`` (read completions)
+     - 1.72%
+     - 6.46%
+
+The span is 297.2 us, of which the streams take 254.0 us in this run. The B ports add up to 84% of the ``pci_clk`` edges, which
+is the share of the secondary bus's clocks that carry data, so the bus is what limits them. The A ports are limited by
+the link, whose data the four buffer pairs share.
+
+Sign-off's power therefore charges each SRAM as if both its ports were accessed on every edge of their clocks, at the
+largest energy of an edge in the typical Liberty (37.728 pJ, a read and a write in one cycle), on top of its simulated
+power. That is 5.974 mW for each two-port SRAM (125 MHz and 33.33 MHz) and 4.716 mW for each single-port one (125
+MHz), 51.25 mW for the nine, set as ``power.macro_mw`` in the sign-off configuration. The analysis draws this current
+at each SRAM's own supply pins. The IR drop and the current density below are judged at this power.
 
 Sign-off runs the power check on the final netlist with extracted parasitics, in mode ``func`` at the typical corner,
-and takes the activity of the whole run. The table sets the result against the full-load window of the workload run,
-as the idle-power check on final-4 measures it.
+and takes the activity of the whole run, memory BIST and link training included.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Power virus (final-4)
-     - Full load (final-4)
+     - Power virus (final-12)
      - Supply
    * - registers
-     - 6.12 mW
-     - 3.62 mW
+     - 6.14 mW
      - VDD, VSS
    * - combinational logic
-     - 1.06 mW
-     - 0.56 mW
+     - 1.12 mW
      - VDD, VSS
    * - clock tree and clock gates
-     - 4.42 mW
-     - 2.22 mW
+     - 4.74 mW
      - VDD, VSS
-   * - nine SRAMs
-     - 0.44 mW
-     - 0.26 mW with the PHY
+   * - nine SRAMs, simulated accesses
+     - 0.48 mW
+     - VDD, VSS
+   * - nine SRAMs, every port on every edge
+     - 51.25 mW
      - VDD, VSS
    * - PHY (stand-in, estimate)
-     - 0.021 mW
-     -
+     - 0.007 mW
      - VDDPHY, VSSPHY
    * - pads
-     - 47.45 mW
-     - 19.63 mW
+     - 53.82 mW
      - mostly IOVDD, IOVSS
    * - total
-     - 59.52 mW
-     - 26.29 mW
+     - 117.55 mW
      -
 
-The core draws 12.04 mW under the virus, or 10.0 mA at 1.2 V, which is 1.8 times the standard-cell power at full load
-and 2.4 times its pad power. The clock trees take less than on final-2 (5.72 mW), because the branch clock gates now
-stop whole units and their SRAM clocks whenever they wait. Leakage (0.012 mW) is included in the groups. Glitch power is left out, because the activity
-comes from a simulation without cell delays.
+The core draws 63.73 mW under the virus, or 53.1 mA at 1.2 V, and the SRAM charge is 80% of it. Leakage (0.012 mW) is
+included in the groups. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 Feed points
 -----------
@@ -153,231 +195,61 @@ Result
      - Limit
      - Worst pin (x, y in um)
    * - VDD
-     - 0.781 mV (0.065%)
+     - 2.30 mV (0.192%)
      - 1.6%
-     - 0.976 mV (0.081%)
+     - 2.88 mV (0.240%)
      - 2%
-     - 878.6, 959.8 (a hold buffer)
+     - 1034.4, 726.2 (``clkbuf_3_0__f__00927_``, a ``pclk`` tree buffer)
    * - VSS
-     - 1.022 mV (0.085%)
+     - 2.78 mV (0.232%)
      - 1.6%
-     - 1.278 mV (0.107%)
+     - 3.47 mV (0.289%)
      - 2%
-     - 1041.1, 714.7 (``u_pipe_mac`` register)
+     - 1014.8, 752.4 (``hold13117``, a hold buffer)
    * - VDDPHY (estimate)
-     - 0.019 mV
+     - 0.007 mV
      - 1.6%
-     - 0.024 mV
+     - 0.009 mV
      - 2%
      - PHY pin
    * - VSSPHY (estimate)
-     - 0.012 mV
+     - 0.004 mV
      - 1.6%
-     - 0.015 mV
+     - 0.005 mV
      - 2%
      - PHY pin
 
-Sign-off's ``ir`` check passes on final-4, and both core nets keep a margin of about 19 times. The figures of the
-earlier layouts were 0.912 mV on VDD and 0.958 mV on VSS on final-1, and 0.954 and 1.010 mV on final-2, whose
-landing straps were split into pieces with less metal.
+Sign-off's ``ir`` check passes on final-12, and both core nets keep a margin of about 7 times at 1.25 times the power.
+Without the SRAM charge the same layout dropped 0.78 mV on VDD and 1.11 mV on VSS (final-11, on the shorter virus of
+the bench before).
 
 .. figure:: ir_drop_vdd.png
    :width: 333
 
-   Static drop of VDD under the power virus (final-4), worst pin in each 25 um tile, from 0 (dark blue) to 1.1 mV
-   (red). White squares mark the feed points and the cross the worst pin. The dots along the ring are the pads' own
-   supply pins. Blank areas are macros, which the analysis reports at their pins only.
+   Static drop of VDD under the power virus with the SRAMs at their port rate (final-12), worst pin in each 25 um tile,
+   from 0 (dark blue) to the worst drop of either net (red). White squares mark the feed points and the cross the worst
+   pin. The dots along the ring are the pads' own supply pins. Blank areas are macros, which the analysis reports at
+   their pins only.
 
 .. figure:: ir_drop_vss.png
    :width: 333
 
-   Static drop of VSS under the power virus (final-4), on the same scale.
+   Static drop of VSS under the power virus with the SRAMs at their port rate (final-12), on the same scale.
 
 Hot spots
 ---------
 
-Both nets peak in the link layer between the PHY's north-east corner, ``u_rc_ram`` and the two link SRAMs. VSS peaks
-at x 1,010 to 1,090 um, y 700 to 750 um, and VDD over a wider area from x 860 to 1,330 um and y 700 to 1,200 um. The
-400 x 200 um at x 1,000 to 1,400 um and y 600 to 800 um hold the PIPE registers of ``u_pipe_mac``, which are clocked
-on every ``pclk`` cycle, and the clock-tree buffers that feed them. They take 1.67 mW, of which 1.07 mW is
-``u_pipe_mac`` and 0.39 mW clock buffers, about 7.5 times the mean standard-cell power density of the core. It is also
-the part of the core furthest from a feed point, because the south edge has no core supply pad west of pad 86 (x 2,015
-um), where the PHY's eight pads and the reset and test pads take the ring. The nearest feeds are 775 um away for VDD
-and 930 um for VSS.
+Both worst pins lie in the link layer, between the PHY's north-east corner and the link SRAMs, among the PIPE
+registers of ``u_pipe_mac`` and the ``pclk`` tree buffers that feed them, which the virus clocks in every cycle. It is
+also the part of the core furthest from a feed point, because the south edge has no core supply pad west of pad 86
+(x 2,015 um), where the PHY's eight pads and the reset and test pads take the ring. The nearest feeds are 775 um away
+for VDD and 930 um for VSS. The SRAM charge raises the drop over the whole core, since the SRAMs stand along the core's
+edges and their current crosses the mesh from the pads. The worst VSS pin is the same as without it, and the worst VDD
+pin moves from a ``pclk`` tree buffer at (1400, 1180) um into the same spot.
 
-The clock trees are gated at their roots by the branch gates, and the drop map was read around them on final-4 for a
-clump of clock buffers. The 14 branch gates are placed among their loads, spread over the core, and see 0.26 to 0.66
-mV of VSS drop. The ``pclk`` root gate (1367, 1357 um), the test clock multiplexer (1554, 1478 um) and the ``pci_clk``
-root gate (1528, 1614 um) see 0.39 to 0.53 mV, against a mean of 0.37 mV over the core's VSS pins. Within 100 um of
-the ``pclk`` root gate, 24 clock buffers and the cells around them draw 0.23 mW, 2.7 times the core's mean density and
-a third of the link layer's, with a worst drop of 0.63 mV. This is no hot spot, so no gate or buffer was moved.
-
-Two faults were cleared on the way to these figures, both recorded in the grid-1 run record. The north and south pads
-first reached the core only along the pad ring's rails, and the sources were ring points that no flow step wrote. The
-landing straps at each of the ten pads, with their TopVia2 arrays, took the drop on the route-6 netlist (74.2 mW) from
-0.13% to 0.108% on VDD and 0.122% on VSS. The grid halo of the turned SRAMs also cut the inner VSS ring along the east
-and west edges, and the turned SRAMs' grid now has no halo on its long sides. No further strap, via array or clock
-buffer spreading was added for the link-layer spot, since its drop is a nineteenth of the limit.
-
-Release 1.1
------------
-
-Release 1.1 adds L0s and puts the PIPE path below two branch gates of its own, ``BRANCH_PIPE_TX`` and
-``BRANCH_PIPE_RX``. Its closing run final-5 (commit 84669e0) ran the same power virus, which keeps the link in L0,
-so both gates are open in nearly every cycle of it. Sign-off's power check gave 59.2 mW for the chip, pads included, and the drop stays far inside the
-limit:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Worst drop at the virus's power
-     - At 1.25 times
-     - Limit at 1.25 times
-   * - VDD
-     - 0.748 mV (0.062%)
-     - 0.078%
-     - 2%
-   * - VSS
-     - 0.988 mV (0.082%)
-     - 0.103%
-     - 2%
-
-The two gates are placed among the PIPE registers, in the part of the core that is furthest from a feed point and
-that final-4's maps show as the link-layer spot (x 1,000 to 1,400 um, y 600 to 800 um). The drop at each gate's supply
-pins, read from final-5's per-pin voltages, against the mean of 0.398 mV on VSS and 0.377 mV on VDD over the core:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
-     - Place
-     - VSS drop
-     - VDD drop
-     - Worst VSS drop within 100 um
-   * - ``BRANCH_PIPE_TX``
-     - (1281, 790) um
-     - 0.73 mV
-     - 0.56 mV
-     - 0.99 mV
-   * - ``BRANCH_PIPE_RX``
-     - (1235, 646) um
-     - 0.71 mV
-     - 0.58 mV
-     - 0.73 mV
-   * - ``pclk`` root gate, for comparison
-     - (1393, 1395) um
-     - 0.45 mV
-     - 0.45 mV
-     - 0.53 mV
-
-The chip's worst VSS pin (0.988 mV) lies within 100 um of the transmit gate. It is drawn by the PIPE registers and
-their clock buffers, which the virus clocks in every cycle as final-4's did, not by the gates, whose own cells are two
-of some 2,100 pins there. At 0.08% of the supply the spot needs no strap or buffer spreading. The gates' enables were
-timed on final-5's database with sign-off's slow-corner parasitics and 5% OCV: ``BRANCH_PIPE_TX`` has +3.97 ns of
-setup and +1.64 ns of hold slack, ``BRANCH_PIPE_RX`` +3.31 ns and +1.99 ns, against +1.22 ns for the worst branch
-enable of the chip (``BRANCH_PREFETCH``). The drop maps in this description stay those of final-4.
-
-Release 1.2
------------
-
-Release 1.2 adds L1 and a root gate that stops the ``pclk`` tree there, with a wake branch ahead of it. The power virus
-keeps the link in L0, so the root gate is open throughout it. On final-7 (commit 702d9b0), sign-off's power check gave
-59.2 mW for the chip, and the drop stays far inside the limit. The closing run final-8 (commit 1fd79d2) built the same
-layout under a new metal fill, and its power and IR checks gave the same power and worst drop:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Worst drop at the virus's power
-     - At 1.25 times
-     - Limit at 1.25 times
-   * - VDD
-     - 0.75 mV (0.063%)
-     - 0.078%
-     - 2%
-   * - VSS
-     - 1.04 mV (0.087%)
-     - 0.108%
-     - 2%
-
-The worst VSS pin is a clock buffer of the wake branch, ``clkbuf_leaf_1__00766_`` at (1,026 um, 753 um), beside the
-PHY's ``pclk`` pin, where the flow places the multiplexer and the wake flops. The drop at the supply pins of the root
-gate and the wake branch, read from final-7's per-pin voltages, against a mean of 0.364 mV on VSS and 0.345 mV on VDD
-over every supply pin of the core:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Place
-     - VSS drop
-     - VDD drop
-     - Worst VSS drop within 100 um
-   * - ``pclk`` multiplexer
-     - (1035, 707) um
-     - 0.84 mV
-     - 0.65 mV
-     - 1.04 mV
-   * - root gate's enable multiplexer
-     - (1035, 715) um
-     - 0.87 mV
-     - 0.57 mV
-     - 1.04 mV
-   * - RxElecIdle synchronizer
-     - (1042, 722) um
-     - 0.67 mV
-     - 0.53 mV
-     - 1.04 mV
-   * - wake request synchronizer
-     - (1050, 714) um
-     - 0.86 mV
-     - 0.64 mV
-     - 1.04 mV
-   * - ``pclk`` root gate
-     - (1186, 1183) um
-     - 0.58 mV
-     - 0.60 mV
-     - 0.65 mV
-
-The wake branch sits in the spot that final-4's maps show near the PHY, where the PIPE registers and their clock
-buffers draw in every cycle of the virus, at 0.09% of the supply, so it needs no strap or buffer spreading. The
-clock-tree synthesis placed the root gate in the middle of the core, among its loads. Its enable was timed on final-7's
-database with the hand-off's slow-corner parasitics and 5% OCV: +0.543 ns of setup slack (from the RxElecIdle
-synchronizer, whose clock arrives 2.3 ns later than the gate's) and +4.854 ns of hold (from ``sleep``). The wake
-crossings: the wake request from ``pci_clk`` reaches its synchronizer with +4.483 ns against the 8 ns bound, and
-RxElecIdle from the PHY reaches its own with +3.984 ns of setup and +3.252 ns of hold. The drop maps in this description
-stay those of final-4.
-
-Release 1.3
------------
-
-Release 1.3 adds 36 spare groups and the Revision ID's tie pairs. Their inputs are tied and their outputs open, so they
-draw leakage only, and the power virus's whole-chip power rose from 59.197 to 59.215 mW, with the placement of the rest
-of the logic changed around them. The closing run final-10 (commit aebbcd3) gave this drop:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Worst drop at the virus's power
-     - At 1.25 times
-     - Limit at 1.25 times
-     - Worst pin
-   * - VDD
-     - 0.75 mV (0.063%)
-     - 0.078%
-     - 2%
-     - ``clkbuf_4_4__f__00813_`` (1,293 um, 1,074 um), a ``pclk`` tree buffer
-   * - VSS
-     - 0.99 mV (0.082%)
-     - 0.103%
-     - 2%
-     - ``u_pipe_mac.rx_data_q[11]`` (1,041 um, 646 um), beside the PHY
-
-The worst VSS pin lies among the PIPE registers beside the PHY, as in earlier releases. The ``pclk`` root gate's enable
-has +2.62 ns of setup slack on final-10, timed on sign-off's slow-corner database and parasitics with 5% OCV.
+The landing straps at each of the ten pads, with their TopVia2 arrays, and the turned SRAMs' grid without a halo on its
+long sides come from the grid-1 run record. No further strap, via array or clock buffer spreading was added for the
+link-layer spot, since its drop at 1.25 times is a seventh of the limit.
 
 Current density
 ---------------
@@ -393,11 +265,11 @@ segment counts. Pin pieces that abut along one line, such as the pad ring across
 The analysis splits a via array wider than its node pitch into groups of cuts. The groups that fall on one via are
 added up, and the via is judged per cut, with its cuts shared evenly among its groups and the largest group applied.
 
-The analysis runs at the power virus's power. On final-10 (release 1.3) the current into the grid at the ten feed
-points adds up to 9.872 mA on each net, which is the 11.846 mW of the 44,579 instances of the analysis at 1.2 V
-(sign-off gives 59.215 mW for the chip, of which 47.362 mW is in the pads, which leaves 11.854 mW for the core). The
-check fails unless the two agree within 1%, and then multiplies every current by 1.25. It also fails on a missing file,
-a line that does not parse, a layer without a limit and a resistor that lies on no shape of the layout.
+The analysis runs at the power virus's power with the SRAM charge. On final-12 the current into the grid at the ten
+feed points adds up to 53.11 mA on each net, which is the 63.73 mW of the 44,532 instances of the analysis at 1.2 V
+(sign-off gives 117.55 mW for the chip, of which 53.82 mW is in the pads). The check fails unless the two agree within
+1%, and then multiplies every current by 1.25. It also fails on a missing file, a line that does not parse, a layer
+without a limit and a resistor that lies on no shape of the layout.
 
 The limits are read at run time from ``DCCURRENTDENSITY AVERAGE`` in the kit's technology LEF. The kit's process
 specification (SG13G2 Process Specification, 2.15 Maximum Current Densities) gives the same figures as maximum DC
@@ -427,9 +299,10 @@ LEF's figure per width, and the check keeps the LEF's figure.
    * - TopVia2
      - 10 mA per cut
 
-The check judged 484,604 resistors of VDD and 478,732 of VSS on final-10, and every one is within its limit at 1.25
-times the power virus. The table gives the worst segment or via of each layer, its share of the limit, and the first
-node of the segment or the centre of the via (x, y in um).
+
+The check judged 484,581 resistors of VDD and 479,818 of VSS on final-12, and every one is within its limit at 1.25
+times the power virus with the SRAM charge. The table gives the worst segment or via of each layer, its share of the
+limit, and the first node of the segment or the centre of the via (x, y in um).
 
 .. list-table::
    :header-rows: 1
@@ -438,55 +311,54 @@ node of the segment or the centre of the via (x, y in um).
      - VDD
      - VSS
    * - Metal1, rails
-     - 0.038 mA in 0.44 um, 8.7% (1630.5, 1360.8)
-     - 0.056 mA in 0.44 um, 12.7% (1088.5, 759.8)
+     - 0.045 mA in 0.44 um, 10.3% (1145.3, 1602.7)
+     - 0.063 mA in 0.44 um, 14.3% (1096.2, 752.2)
    * - Metal1, cell supply fingers
-     - 0.028 mA in 0.26 um, 10.8% (1346.5, 854.9)
-     - 0.050 mA in 0.26 um, 19.1% (1087.1, 661.5)
+     - 0.039 mA in 0.26 um, 14.9% (1346.6, 711.3)
+     - 0.060 mA in 0.26 um, 23.1% (1077.4, 752.2)
    * - Via1
-     - 0.0060 mA per cut, 1.5% (1052.8, 756.0)
-     - 0.0099 mA per cut, 2.5% (1102.8, 646.4)
+     - 0.0053 mA per cut, 1.3% (1052.8, 756.0)
+     - 0.0072 mA per cut, 1.8% (1102.8, 737.1)
    * - Metal2
-     - 0.0045 mA in 0.29 um, 0.8% (1550.5, 1572.5)
-     - 0.0076 mA in 0.29 um, 1.3% (1098.1, 646.4)
+     - 0.0058 mA in 0.29 um, 1.0% (1648.1, 551.9)
+     - 0.0076 mA in 0.29 um, 1.3% (1500.5, 933.7)
    * - Via2
-     - 0.0039 mA per cut, 1.0% (1052.8, 756.0)
-     - 0.0039 mA per cut, 1.0% (1102.8, 661.5)
+     - 0.0037 mA per cut, 0.9% (1052.8, 756.0)
+     - 0.0041 mA per cut, 1.0% (1102.8, 752.2)
    * - Metal3
-     - 0.0010 mA in 0.20 um, 0.2% (1550.5, 1572.5)
-     - 0.0012 mA in 0.20 um, 0.3% (1100.5, 646.4)
+     - 0.0011 mA in 0.20 um, 0.3% (1650.5, 551.9)
+     - 0.50 mA in 18 um, 1.4% (2461.0, 1465.0), the pad ring
    * - Via3
-     - 0.0039 mA per cut, 1.0% (1052.8, 756.0)
-     - 0.0039 mA per cut, 1.0% (1102.8, 661.5)
+     - 0.0037 mA per cut, 0.9% (1052.8, 756.0)
+     - 0.0040 mA per cut, 1.0% (1102.8, 676.6)
    * - Metal4
-     - 0.062 mA in 4.42 um, 0.7% (1047.5, 2354.7)
-     - 0.055 mA in 2.81 um, 1.0% (410.8, 1299.4)
+     - 0.54 mA in 4.42 um, 6.1% (1047.5, 2354.7)
+     - 0.63 mA in 4.42 um, 7.1% (1109.4, 2328.0)
    * - Via4
-     - 0.0045 mA per cut, 1.1% (1052.8, 756.0)
-     - 0.0044 mA per cut, 1.1% (1102.8, 661.5)
+     - 0.020 mA per cut, 4.9% (1047.5, 2358.1)
+     - 0.014 mA per cut, 3.4% (1109.4, 2344.6)
    * - Metal5
-     - 0.046 mA in 3 um, 0.8% (1056.2, 2385.1)
-     - 0.082 mA in 3 um, 1.4% (1092.2, 2372.8)
+     - 0.36 mA in 3 um, 6.1% (1056.2, 2385.1)
+     - 0.59 mA in 3 um, 9.8% (1092.2, 2372.8)
    * - TopVia1
-     - 0.0062 mA per cut, 0.4% (1052.8, 756.0)
-     - 0.0061 mA per cut, 0.4% (1102.8, 661.5)
+     - 0.036 mA per cut, 2.5% (1052.8, 2358.1)
+     - 0.043 mA per cut, 3.1% (1102.8, 2371.6)
    * - TopMetal1
-     - 1.08 mA in 11 um, 0.7% (328.3, 1153.5)
-     - 0.82 mA in 10 um, 0.5% (1102.8, 2370.7)
+     - 5.47 mA in 11 um, 3.3% (2422.1, 1353.5)
+     - 5.24 mA in 10 um, 3.5% (1102.8, 2370.7)
    * - TopVia2
-     - 0.058 mA per cut, 0.6% (370.3, 1251.5)
-     - 0.077 mA per cut, 0.8% (356.8, 1301.5)
+     - 0.32 mA per cut, 3.2% (370.3, 1251.5)
+     - 0.41 mA per cut, 4.1% (356.8, 1301.5)
    * - TopMetal2
-     - 1.40 mA in 10 um, 0.9% (333.8, 1251.5)
-     - 1.87 mA in 10 um, 1.2% (349.8, 1301.5)
+     - 6.73 mA in 10 um, 4.2% (333.8, 1251.5)
+     - 9.25 mA in 10 um, 5.8% (349.8, 1301.5)
 
-Metal1 is the only layer above a few percent. Its worst VSS rail and finger lie in the link-layer spot beside the PHY
-that the drop maps show, and the worst 0.26 um fingers are the supply pins of an ``inv_1`` (VSS) and an ``o21ai_1``
-(VDD), inside the cells. In the core, Metal2 and Metal3 carry current only in the via stacks from the rails to Metal5,
-whose enclosures set the 0.29 um and 0.20 um widths. The Metal4 figures are on the SRAMs' supply strips. The largest
-ratio of the chip is 19.1%, so a derating of the limits for 125 °C by less than a factor of 5.2 would still leave every
-segment within its limit. The kit gives no such derating. On final-8 (release 1.2) the worst ratio was 15.9%, also on
-a VSS cell finger in the same spot.
+The worst ratio of the chip, 23.1%, is a 0.26 um VSS supply finger inside a hold buffer's cell (``hold13417``) in the
+link-layer spot beside the PHY, so a derating of the limits for 125 °C by less than a factor of 4.3 would still leave
+every segment within its limit. The kit gives no such derating. The SRAM charge shows on the layers that carry the
+SRAMs' current: the Metal4 figures are on the SRAMs' supply strips (``u_pwd_ram0`` for both nets), and the worst Via4,
+Metal5 and TopVia1 figures are on the macro grid's stripes and vias above them. In the core, Metal2 and Metal3 carry
+current only in the via stacks from the rails to Metal5, whose enclosures set the 0.29 um and 0.20 um widths.
 
 The next table gives the current into the grid at each feed point at 1.25 times, and the worst segment or via of the
 pad's pin and its landing straps.
@@ -501,57 +373,57 @@ pad's pin and its landing straps.
      - Share of its limit
    * - VDD
      - 9 (``u_pad_vdd_0``)
-     - 1.97 mA
-     - 1.07 mA in the pad's 15 um TopMetal2 pin
-     - 0.45%
+     - 12.66 mA
+     - 6.88 mA in the pad's 15 um TopMetal2 pin
+     - 2.87%
    * - VDD
      - 14 (``u_pad_vdd_4``)
-     - 1.94 mA
-     - 1.11 mA in the pad's 15 um TopMetal2 pin
-     - 0.46%
+     - 11.79 mA
+     - 6.71 mA in the pad's 15 um TopMetal2 pin
+     - 2.80%
    * - VDD
      - 39 (``u_pad_vdd_1``)
-     - 2.49 mA
-     - 1.53 mA in the pad's 15 um TopMetal2 pin
-     - 0.64%
+     - 13.59 mA
+     - 8.48 mA in the pad's 15 um TopMetal2 pin
+     - 3.53%
    * - VDD
      - 86 (``u_pad_vdd_2``)
-     - 2.70 mA
-     - 1.51 mA in an 18.33 um TopMetal2 strap
-     - 0.51%
+     - 12.50 mA
+     - 6.89 mA in an 18.33 um TopMetal2 strap
+     - 2.35%
    * - VDD
      - 61 (``u_pad_vdd_3``)
-     - 3.25 mA
-     - 2.04 mA in the pad's 15 um TopMetal2 pin
-     - 0.85%
+     - 15.85 mA
+     - 9.95 mA in the pad's 15 um TopMetal2 pin
+     - 4.15%
    * - VSS
      - 10 (``u_pad_vss_0``)
-     - 1.95 mA
-     - 1.16 mA in a 19.4 um TopMetal1 strap
-     - 0.40%
+     - 12.30 mA
+     - 7.33 mA in a 19.4 um TopMetal1 strap
+     - 2.52%
    * - VSS
      - 15 (``u_pad_vss_4``)
-     - 1.97 mA
-     - 0.96 mA in the pad's 18 um TopMetal1 pin
-     - 0.35%
+     - 11.84 mA
+     - 5.71 mA in the pad's 18 um TopMetal1 pin
+     - 2.12%
    * - VSS
      - 40 (``u_pad_vss_1``)
-     - 2.45 mA
-     - 0.040 mA per cut in the 55-cut TopVia2 landing array (1.24 mA in all)
-     - 0.40%
+     - 13.15 mA
+     - 0.21 mA per cut in the 55-cut TopVia2 landing array (6.60 mA in all)
+     - 2.11%
    * - VSS
      - 87 (``u_pad_vss_2``)
-     - 2.38 mA
-     - 1.23 mA in the pad's 18 um TopMetal1 pin
-     - 0.45%
+     - 11.18 mA
+     - 5.74 mA in the pad's 18 um TopMetal1 pin
+     - 2.13%
    * - VSS
      - 62 (``u_pad_vss_3``)
-     - 3.59 mA
-     - 2.80 mA in a 22.77 um TopMetal2 strap
-     - 0.77%
+     - 17.92 mA
+     - 13.94 mA in a 22.77 um TopMetal2 strap
+     - 3.83%
 
-Each net takes 12.34 mA at 1.25 times, and the west pair delivers the largest share of it, 26% of VDD and 29% of VSS.
-The largest current in one segment of the chip is 2.80 mA, in a landing strap of pad 62.
+Each net takes 66.4 mA at 1.25 times, and the west pair delivers the largest share of it, 24% of VDD and 27% of VSS.
+The largest current in one segment of the chip is 13.94 mA, in a landing strap of pad 62.
 
 The check's test (``make supply-current-test``) runs it on the run as it is and then on a copy with one Metal1 segment
 at 1 mA, on one with a line cut off, on one without the VSS file, and on a layout whose most loaded TopMetal2 stripe is
@@ -583,83 +455,80 @@ figures are upper bounds. The frequencies are those of the constraints, 125 MHz 
      - Peak (edge)
      - Limit of its narrowest wire
      - Average, RMS against the limit
-   * - ``clknet_2_0__f__00822_``, ``pclk`` (``sg13g2_buf_16``)
-     - 0.362 pF
-     - 0.060 mA
-     - 0.120 mA
-     - 0.90 mA
-     - 10.1 mA (95 ps)
-     - 0.40 mA (0.20 um Metal2)
-     - 29.9%, 224%
-   * - ``clknet_5_6__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
-     - 0.360 pF
-     - 0.059 mA
-     - 0.119 mA
-     - 0.89 mA
-     - 10.1 mA (94 ps)
-     - 0.40 mA (0.20 um Metal3)
-     - 29.7%, 223%
-   * - ``clknet_5_11__f__00788_``, ``pclk`` (``sg13g2_buf_16``)
-     - 0.349 pF
-     - 0.058 mA
-     - 0.115 mA
-     - 0.88 mA
-     - 10.0 mA (92 ps)
-     - 0.40 mA (0.20 um Metal2)
-     - 28.8%, 219%
-   * - ``clknet_3_0_0__00887_``, ``pci_clk`` (``sg13g2_buf_16``)
-     - 0.424 pF
-     - 0.019 mA
-     - 0.037 mA
-     - 0.51 mA
-     - 10.4 mA (108 ps)
-     - 0.40 mA (0.20 um Metal3)
-     - 9.3%, 127%
-   * - ``clknet_4_0_0__00855_``, ``pci_clk`` (``sg13g2_buf_16``)
-     - 0.423 pF
-     - 0.019 mA
-     - 0.037 mA
-     - 0.51 mA
-     - 10.4 mA (108 ps)
-     - 0.40 mA (0.20 um Metal3)
-     - 9.3%, 127%
-   * - ``clknet_5_0__f__00847_``, ``pci_clk`` (``sg13g2_inv_16``)
-     - 0.417 pF
-     - 0.018 mA
-     - 0.037 mA
-     - 0.52 mA
-     - 11.2 mA (98 ps)
+   * - ``clknet_2_0_0__00788_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.494 pF
+     - 0.082 mA
+     - 0.163 mA
+     - 1.07 mA
+     - 10.6 mA (123 ps)
      - 0.40 mA (0.20 um Metal4)
-     - 9.2%, 131%
+     - 40.8%, 268%
+   * - ``clknet_leaf_0__00813_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.465 pF
+     - 0.077 mA
+     - 0.153 mA
+     - 1.04 mA
+     - 10.5 mA (117 ps)
+     - 0.40 mA (0.20 um Metal2)
+     - 38.4%, 259%
+   * - ``clknet_2_0__f__00848_``, ``pclk`` (``sg13g2_buf_16``)
+     - 0.383 pF
+     - 0.063 mA
+     - 0.126 mA
+     - 0.93 mA
+     - 10.2 mA (99 ps)
+     - 0.40 mA (0.20 um Metal3)
+     - 31.6%, 231%
+   * - ``clknet_2_0__f__00816_``, ``pci_clk`` (``sg13g2_buf_8``)
+     - 0.339 pF
+     - 0.015 mA
+     - 0.030 mA
+     - 0.33 mA
+     - 5.5 mA (162 ps)
+     - 0.40 mA (0.20 um Metal2)
+     - 7.5%, 83%
+   * - ``clknet_5_2_0__00844_``, ``pci_clk`` (``sg13g2_buf_16``)
+     - 0.327 pF
+     - 0.014 mA
+     - 0.029 mA
+     - 0.43 mA
+     - 9.9 mA (87 ps)
+     - 0.40 mA (0.20 um Metal4)
+     - 7.2%, 109%
+   * - ``clknet_2_0__f__00854_``, ``pci_clk`` (``sg13g2_buf_16``)
+     - 0.319 pF
+     - 0.014 mA
+     - 0.028 mA
+     - 0.43 mA
+     - 9.8 mA (86 ps)
+     - 0.40 mA (0.20 um Metal3)
+     - 7.0%, 107%
 
 The clock trees are routed at the kit's minimum widths, 0.20 um from Metal2 to Metal5, and the non-default rule of
 the roots (``CTS_NDR_0``) widens only their spacing. The whole charging current of a net passes its driver's output
-wire and a single Via1 cut, whose limit of 0.4 mA equals that of the 0.20 um wire. Over all 1,702 ``pclk`` nets and
-596 ``pci_clk`` nets, the worst average wire current is 29.9% and 9.3% of the limit.
+wire and a single Via1 cut, whose limit of 0.4 mA equals that of the 0.20 um wire. Over all 1,866 ``pclk`` nets and
+551 ``pci_clk`` nets, the worst average wire current is 40.8% and 7.5% of the limit.
 
 The kit gives DC limits only. For a clock net the limit that stands is the DC average limit held against the average
 of the current's magnitude, 2·C·V·f. A DC limit bounds electromigration, which follows the charge carried in one
 direction. A clock wire carries no net charge, and counting both half-cycles as if they flowed one way gives no credit
 for the partial healing of the damage under reversed current, so the test is on the safe side. The RMS current sets
 the wire's self-heating instead, for which the kit gives no limit. Held against the DC limit, the RMS estimate is above
-it on 119 ``pclk`` nets (worst 224%) and 9 ``pci_clk`` nets (worst 131%), and with the specification's 0.6 mA for a
-0.20 um wire the worst is 149%. Self-heating of the clock wires therefore cannot be shown safe from the kit's data
+it on 145 ``pclk`` nets (worst 268%) and 5 ``pci_clk`` nets (worst 109%), and with the specification's 0.6 mA for a
+0.20 um wire the worst is 179%. Self-heating of the clock wires therefore cannot be shown safe from the kit's data
 alone and stays open. The peak, about 10 mA for some 100 ps on the strongest buffers, has no limit in the kit. The
-figures come from final-10 (release 1.3) and are made again by the same check. On final-8 (release 1.2) the RMS
-estimate was above the DC limit on 150 ``pclk`` nets (worst 251%) and 5 ``pci_clk`` nets (worst 143%).
+clock figures do not depend on the virus, only on the layout, and are those of final-11 too.
 
 Estimates and what was not checked
 ----------------------------------
 
-* The activity covers the whole virus run (428.7 us), including memory BIST, which runs every SRAM port at its rate,
-  and link training. The same checks with the activity taken only while all nine streams of the virus run (173.8 to
-  275.5 us, run virus-window-1 on the drc-3 layout) gave less standard-cell power, 10.9 mW against 12.9 mW, and a
-  smaller worst drop, 0.932 mV on VSS and 0.69 mV on VDD. The whole run therefore stands as the virus's power.
-* The virus enables each SRAM port in only a few percent of its cycles (``A_MEN`` of ``u_pwd_ram0`` is high 2.9% of the
-  time). With every port accessed on every edge of its clock at the largest energy of the typical Liberty (37.7 pJ), the
-  nine SRAMs would take 51 mW. Scaling the drop of final-4 with the total core current then gives about 5.3 mV (0.44%)
-  on VSS, or 6.6 mV (0.55%) at 1.25 times. This is an estimate, because the SRAMs draw at their own pins and not where the drop
-  peaks.
+* The activity covers the whole virus run (467.3 us), including memory BIST and link training. Memory BIST runs every
+  SRAM port at its rate for 20.5 us on ``pclk`` and 77 us on ``pci_clk``, with the rest of the logic waiting. The SRAM
+  charge already counts every port on every edge through the whole run, so its own share of BIST and of the traffic is
+  counted twice, an excess of at most the 0.48 mW of simulated SRAM power.
+* The SRAM charge takes the largest energy of an edge in the typical Liberty for every edge of both ports. The design
+  never reads and writes one port in the same cycle, and it reaches neither port rate in traffic, so the charge is an
+  upper bound and not a figure of any run.
 * The PHY is a black box whose stand-in Liberty carries no real power, so the VDDPHY and VSSPHY figures and the PHY's
   share of the total are estimates. The delivered PHY's own current must be analysed with its own model.
 * The core-side current of the pads is left out of the analysis, and IOVDD and IOVSS are not analysed, since they feed
@@ -667,6 +536,5 @@ Estimates and what was not checked
 * The analysis is static, at the typical corner and the kit's nominal layer resistances. Dynamic drop, and a resonance
   of the package inductance with the on-die capacitance, which the report on power oscillation describes under V,
   Workload Profile Methodology for Resonance Exposure, were not analysed.
-* Current density is judged on final-10 (release 1.3), as described under Current density, and was judged on final-8
-  and final-9 before. The DC limits are the kit's at 105 °C, below the slow corner's 125 °C. Self-heating of the clock
-  wires is not judged, since the kit gives no RMS limit.
+* The DC limits of the current-density check are the kit's at 105 °C, below the slow corner's 125 °C. Self-heating of
+  the clock wires is not judged, since the kit gives no RMS limit.

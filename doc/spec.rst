@@ -1258,6 +1258,14 @@ run on the routed netlist, and is checked by sign-off's IR analysis.
 
 The sign-off figure of the static drop, fed at the ten landings, stands in the README with the run that gave it.
 
+The power virus accesses each SRAM only as fast as the link and the secondary bus carry its data. Each direction of
+the link carries one word every two ``pclk`` cycles, and the B ports of the seven two-port SRAMs share the bus's one
+data phase per clock. On final-12, from link up to the end of the virus run, the memory enables were high on 0.48% to
+21.38% of the A ports' ``pclk`` edges and on 6.46% to 12.92% of the B ports' ``pci_clk`` edges, 84% of them for the B
+ports together. To hold every macro at its port rate, sign-off's power adds to each SRAM both its ports accessed on
+every clock edge at the largest energy of an edge in the typical Liberty, 51.25 mW for the nine, and the static drop
+and the current density are judged at that power (description of the static IR drop, SRAM accesses).
+
 Spare cells and metal fixes
 ---------------------------
 
@@ -1451,7 +1459,11 @@ checks that memory BIST passed.
      - eight 256-byte writes sent back to back from idle, then at least 100 us of full load, printing
        ``FIGURE payload_cycles``, ``FIGURE burst_phases`` and the full-load window
    * - ``+test=power_virus``
-     - both directions at full rate with alternating data, every queue entry prefetching, the PCI bus saturated
+     - after link up, nine streams held busy for 250 us once all have started, with alternating data: eight upstream
+       threads, two per master, each repeating a 256-byte posted write and a 256-byte Memory Read Multiple, so every
+       queue entry prefetches, and the link partner's rounds of eight back-to-back 256-byte writes and two 64-DW reads;
+       the partner NAKs one TLP of the chip every 10 us, so the replay buffer is also read; fails unless both
+       directions carried data in the window and the NAKs went out
    * - ``+test=idle``
      - link up, the configuration write that sets ASPM Control to 11b and the partner's own L0s and L1 enabled, then no
        TLPs, the bus parked on the bridge; one L1 entry after the idle time, no exit and no UpdateFC in L1
