@@ -227,7 +227,7 @@ the bench before).
    :width: 333
 
    Static drop of VDD under the power virus with the SRAMs at their port rate (final-12), worst pin in each 25 um tile,
-   from 0 (dark blue) to the worst drop of either net (red). White squares mark the feed points and the cross the worst
+   from 0 (dark blue) to 2.8 mV (red). White squares mark the feed points and the cross the worst
    pin. The dots along the ring are the pads' own supply pins. Blank areas are macros, which the analysis reports at
    their pins only.
 

@@ -44,3 +44,4 @@ final-9,4a9d8aa from a clean checkout (make signoff),whole sign-off and the proj
 final-10,aebbcd3 from a clean checkout (make signoff),whole sign-off and the project's checks; SIGNOFF OPEN (parasitics of net9190 open as a fault of the extraction; mutants and routing open; DRC and gatesim pass; idle power and supply current pass),+1.190,0,+0.127,0,0 (1138 Pad.fR inside the kit's pad cells not counted),829043,44.8,final_10.rst
 release-4,2fb60e5 (release commit of 1.3) on final-10's build folder (signoff run --release),release bars; SIGNOFF FAIL (mutants routing and parasitics; no open item is accepted there); 28 passed,+1.190,0,+0.127,0,0,829043,44.8,final_10.rst
 final-11,d0dbfcc from a clean checkout (make signoff),whole sign-off and the project's checks; SIGNOFF OPEN (mutants and routing open; parasitics pass; DRC and gatesim pass; idle-power check failed on its random start and passed after its fix; supply current passes),+1.127,0,+0.116,0,0 (1138 Pad.fR inside the kit's pad cells not counted),830317,44.5,final_11.rst
+final-12,2946625 from a clean checkout (make signoff),whole sign-off and the project's checks; SIGNOFF OPEN (mutants and routing open); layout equal to final-11's; power virus sustained and SRAMs charged at their port rate: 117.55 mW and IR 0.192%/0.232%; supply current passes (23.1%),+1.127,0,+0.116,0,0 (1138 Pad.fR inside the kit's pad cells not counted),830317,44.5,final_12.rst

@@ -9,7 +9,7 @@ siracusa_ppb,exceptions,10
 siracusa_ppb,hold_slack_ns,0.116399
 siracusa_ppb,max_delays_ns,8
 siracusa_ppb,period_ns,30
-siracusa_ppb,power_mw,59.5067
+siracusa_ppb,power_mw,117.551
 siracusa_ppb,setup_slack_ns,1.12671
 siracusa_ppb,synth_cells,31239
 siracusa_ppb,timed_endpoints,46561
