@@ -108,10 +108,10 @@ design is not released.
 
 Release 1.3's IR drop and supply current figures were judged on a finite power virus whose SRAM enables were high on
 a few percent of their clock edges, and its integration notes gave a memory BIST procedure that never finishes in test
-mode and a scan load of 923 clocks for chains of 936. On the same layout, with the sustained virus and every SRAM port
-charged as accessed on every clock edge, the drop is 0.240% on VDD and 0.289% on VSS at 1.25 times the virus's power
-and the worst supply segment is at 23.1% of its limit (final-12), so the limits hold. The integration notes now give
-the procedure and the chain lengths that hold for this layout.
+mode and a scan load of 923 clocks for chains of 936. On the mended design's layout (final-12), with the sustained
+virus and every SRAM port charged as accessed on every clock edge, the drop is 0.240% on VDD and 0.289% on VSS at 1.25
+times the virus's power and the worst supply segment is at 23.1% of its limit. Release 1.3's layout was not analysed
+at that power. The integration notes now give the BIST procedure and a 936-clock load, which hold for both layouts.
 
 What changed for a user
 ~~~~~~~~~~~~~~~~~~~~~~~
