@@ -492,7 +492,8 @@ Each reset alone has the following outcome in each buffer and in the queue.
        discarded.
    * - ``rc_buffer``
      - A request running on the PCI bus completes there and its result is dropped. No new request is taken until that
-       result returns.
+       result returns. A result that ``tl_tx`` is sending or holding is abandoned, and none of it is sent after the
+       reset.
      - A waiting request is answered as master-aborted (length 0) and never runs after the reset.
    * - ``dt_queue``, ``prefetch``
      - Everything is cleared. Every lookup still gets exactly one answer (RETRY, or ACK for a release).
@@ -1538,6 +1539,15 @@ and a release counts only the main bench.
    * - ``+test=arbiter_rotation``
      - a one-phase write by a lone master with two others requesting from the clock before its address phase to its
        clock 2, against a bench target and against the bridge: the first requester after the new owner is granted
+
+A third bench of the same top, ``completion_reset_tb``, resets the core domain while a read completion waits in
+``tl_tx``. Its run ``+test=completion_resets`` has the partner advertise one posted header credit and hold back its
+UpdateFC, so the second of two single-word upstream writes stays in the chip and the completion of a 128-word
+downstream read must wait behind it. The run checks that no completion passes the held write, then asserts ``perst_n``,
+and in a second round takes the link down, while the completion waits. After each reset the first accesses of both
+sides must work at once, and the cut read must end with no completion. The bench counts in the mutant and coverage
+checks like the second bench, and is not run on netlists. A hot reset is not taken there, because the chip holds Hot
+Reset for 2 ms.
 
 The monitor also requires a clock with no driver on AD whenever AD passes from one agent to another. It sees the bench
 agents' output enables, and takes the bridge as driving when no bench agent drives AD and AD is not all ones, so a

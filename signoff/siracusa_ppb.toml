@@ -35,6 +35,12 @@ top = "siracusa_ppb_tb"
 files = ["tb/lp_pkg.sv", "tb/pci_bench_pkg.sv", "model/ppb_model.sv", "tb/link_partner.sv", "tb/pci_bus_master.sv", "tb/pci_memory_target.sv", "tb/pci_io_device.sv", "tb/pci_monitor.sv", "tb/siracusa_ppb_tb.sv"]
 plusargs = ["+test=write_commit", "+test=write_entries", "+test=arbiter_pass_over", "+test=arbiter_idle", "+test=arbiter_rotation"]
 
+# perst_n and a link-down while a read completion waits in tl_tx, outside the main bench, whose files are frozen
+[[extra_bench]]
+top = "completion_reset_tb"
+files = ["tb/lp_pkg.sv", "tb/pci_bench_pkg.sv", "tb/link_partner.sv", "tb/pci_bus_master.sv", "tb/pci_memory_target.sv", "tb/pci_monitor.sv", "tests/cases/completion_reset_tb.sv"]
+plusargs = ["+test=completion_resets"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
